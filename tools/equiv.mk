@@ -10,7 +10,7 @@ EQUIV_RUN = $(EQUIV_SCAN) EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_THREADS=$(EQUIV_THREA
   bash tools/equiv.sh
 
 SLICE_EQUIV_DB := $(SLICE_DIR)/6_final.odb
-TOP_EQUIV_DB := $(TOP_DIR)/3_place.odb
+TOP_EQUIV_DB := $(TOP_DIR)/6_final.odb
 
 define equiv_netlist
 	$(call logged,env NETLIST_DB=$(1) NETLIST_FILE=$(2) $(PNR_RUN) flow/netlist.tcl,$(EQUIV_DIR)/logs/$(notdir $(2:.v=)).log)

@@ -20,6 +20,13 @@ export REPAIR_DESIGN_FLAGS := -case_ports
 # PICTURES
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(IMAGE) -no_init -no_splash -exit
 
+# TIMING VIEWS
+# The router's own write_timing_model leaves the slice's clock insertion out
+# of its clock-to-output arcs (see tools/README.rst), so OpenROAD writes the
+# views.
+VIEW := openroad
+VIEW_RUN = $(VIEW) -no_init -no_splash -threads $(THREADS) -exit
+
 # GDS MERGE
 STREAM := klayout
 STREAM_RUN = $(STREAM) -zz -r
