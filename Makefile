@@ -69,7 +69,7 @@ slice-synth: $(SLICE_NETLIST)
 top-synth: $(TOP_NETLIST)
 
 # SLICE LAYOUT
-SLICE_ENV := DESIGN=dsb_slice RESULTS_DIR=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) SDC=constraints/dsb_slice.sdc
+SLICE_ENV := LEVEL=slice DESIGN=dsb_slice RESULTS_DIR=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) SDC=constraints/dsb_slice.sdc
 SLICE_SETTINGS := flow/slice/settings.tcl
 FLOORPLAN_FILES := flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pdn.tcl flow/scan/swap.tcl
 PLACE_FILES := flow/slice/place.tcl flow/scan/stitch.tcl
@@ -87,22 +87,23 @@ $(SLICE_DIR)/place.key: FORCE $(SLICE_DIR)/2_floorplan.odb
 $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.def &: $(SLICE_DIR)/place.key
 	$(call logged,env $(SLICE_ENV) $(PNR_RUN) flow/slice/place.tcl,$(SLICE_DIR)/logs/3_place.log)
 
-$(SLICE_DIR)/views.key: FORCE $(SLICE_DIR)/3_place.odb
-	$(call write_key,$(SLICE_DIR)/3_place.odb $(KIT_FILES) $(SLICE_SETTINGS) flow/slice/views.tcl constraints/dsb_slice.sdc,$(PNR) $(THREADS))
+$(SLICE_DIR)/views.key: FORCE $(SLICE_DIR)/6_final.odb
+	$(call write_key,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.spef $(KIT_FILES) $(SLICE_SETTINGS) flow/slice/views.tcl constraints/dsb_slice.sdc,$(VIEW) $(THREADS))
 
-# Each corner's view is written in a session of its own.
+# Each corner's view is written in a session of its own, from the routed
+# slice and its extraction.
 $(SLICE_VIEWS) &: $(SLICE_DIR)/views.key
-	$(call logged,env $(SLICE_ENV) VIEW_CORNER=slow $(PNR_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_slow.log)
-	$(call logged,env $(SLICE_ENV) VIEW_CORNER=typical $(PNR_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_typical.log)
-	$(call logged,env $(SLICE_ENV) VIEW_CORNER=fast $(PNR_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_fast.log)
+	$(call logged,env $(SLICE_ENV) VIEW_CORNER=slow $(VIEW_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_slow.log)
+	$(call logged,env $(SLICE_ENV) VIEW_CORNER=typical $(VIEW_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_typical.log)
+	$(call logged,env $(SLICE_ENV) VIEW_CORNER=fast $(VIEW_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_fast.log)
 
 # CLOCK TREE, ROUTING AND GDS
 # These stages run on their own thread count, which stays pinned so that the
 # router's results repeat.
 ROUTE_THREADS := 8
-CTS_FILES := flow/slice/cts.tcl flow/slice/reports.tcl
-ROUTE_FILES := flow/slice/route.tcl flow/slice/reports.tcl
-FINAL_FILES := flow/slice/final.tcl flow/slice/reports.tcl
+CTS_FILES := flow/slice/cts.tcl flow/reports.tcl flow/clock_leaves.tcl
+ROUTE_FILES := flow/route.tcl flow/reports.tcl flow/route_checks.tcl
+FINAL_FILES := flow/final.tcl flow/reports.tcl flow/physical.tcl
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_128x64.lef
@@ -120,22 +121,22 @@ $(SLICE_DIR)/route.key: FORCE $(SLICE_DIR)/4_cts.odb
 
 $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def: private THREADS := $(ROUTE_THREADS)
 $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def &: $(SLICE_DIR)/route.key
-	$(call logged,env $(SLICE_ENV) $(PNR_RUN) flow/slice/route.tcl,$(SLICE_DIR)/logs/5_route.log)
+	$(call logged,env $(SLICE_ENV) $(PNR_RUN) flow/route.tcl,$(SLICE_DIR)/logs/5_route.log)
 
 $(SLICE_DIR)/final.key: FORCE $(SLICE_DIR)/5_route.odb
 	$(call write_key,$(SLICE_DIR)/5_route.odb $(KIT_FILES) $(SLICE_SETTINGS) $(FINAL_FILES) constraints/dsb_slice.sdc,$(PNR) $(ROUTE_THREADS))
 
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def: private THREADS := $(ROUTE_THREADS)
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def &: $(SLICE_DIR)/final.key
-	$(call logged,env $(SLICE_ENV) $(PNR_RUN) flow/slice/final.tcl,$(SLICE_DIR)/logs/6_final.log)
+	$(call logged,env $(SLICE_ENV) $(PNR_RUN) flow/final.tcl,$(SLICE_DIR)/logs/6_final.log)
 
 # The register-file macro has no layout, so it stays an empty cell, which
 # sign-off reads as a black box.
 $(SLICE_DIR)/gds.key: FORCE $(SLICE_DIR)/6_final.def
-	$(call write_key,$(SLICE_DIR)/6_final.def flow/slice/stream.py $(STREAM_LEFS) $(STREAM_CELLS),$(STREAM))
+	$(call write_key,$(SLICE_DIR)/6_final.def flow/stream.py $(STREAM_LEFS) $(STREAM_CELLS),$(STREAM))
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/gds.key
-	$(call logged,$(STREAM_RUN) flow/slice/stream.py -rd design=dsb_slice -rd def_file=$(SLICE_DIR)/6_final.def \
+	$(call logged,$(STREAM_RUN) flow/stream.py -rd design=dsb_slice -rd def_file=$(SLICE_DIR)/6_final.def \
 	  -rd out_file=$@ -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(STREAM_LEFS)' \
 	  -rd 'cell_gds=$(STREAM_CELLS)' -rd 'allow_empty=fake.*',$(SLICE_DIR)/logs/6_final_gds.log)
 
@@ -197,3 +198,6 @@ ci:
 
 -include flow/top/top.mk
 include tools/equiv.mk
+-include tools/sim.mk
+-include flow/flat/flat.mk
+-include flow/power/power.mk

@@ -33,6 +33,24 @@ proc read_kit_libs {corners} {
   }
 }
 
+# A top also reads the slice's timing view of each loaded corner.
+proc read_level_libs {corners} {
+  global corner_tags
+  read_kit_libs $corners
+  if {![info exists ::env(SLICE_LIB)]} {
+    return
+  }
+  set view_dir [file dirname $::env(SLICE_LIB)]
+  foreach corner $corners {
+    set view $view_dir/dsb_slice_[string tolower [dict get $corner_tags $corner]].lib
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $view
+    } else {
+      read_liberty $view
+    }
+  }
+}
+
 # CONSTRAINTS
 # The SDC carries the clock, the port budgets and the derates of the mode.
 proc read_constraints {sdc mode} {

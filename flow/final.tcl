@@ -1,9 +1,9 @@
 set stage_dir [file dirname [file normalize [info script]]]
-source $stage_dir/../common.tcl
-source $stage_dir/settings.tcl
+source $stage_dir/common.tcl
+source $stage_dir/$::env(LEVEL)/settings.tcl
 source $stage_dir/reports.tcl
 
-read_kit_libs {slow typical fast}
+read_level_libs {slow typical fast}
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC) func
@@ -16,3 +16,9 @@ save_stage 6_final
 # EXTRACTED TIMING
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_corners 6_final
+
+# HAND-OFF NETLIST AND PARASITICS
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+source $stage_dir/physical.tcl
+write_verilog -remove_cells [physical_masters] $results_dir/6_final.v
+write_spef $results_dir/6_final.spef

@@ -1,9 +1,9 @@
 set stage_dir [file dirname [file normalize [info script]]]
-source $stage_dir/../common.tcl
-source $stage_dir/settings.tcl
+source $stage_dir/common.tcl
+source $stage_dir/$::env(LEVEL)/settings.tcl
 source $stage_dir/reports.tcl
 
-read_kit_libs {slow fast}
+read_level_libs {slow fast}
 read_db $results_dir/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC) func
@@ -50,7 +50,7 @@ check_placement -verbose
 
 # The router's checker runs again with the fill in place.
 drt::check_drc -output_file $reports_dir/5_route_drc_filled.rpt
-source [file join [file dirname [file normalize [info script]]] .. route_checks.tcl]
+source $stage_dir/route_checks.tcl
 write_route_checks $reports_dir/5_route_checks.rpt $reports_dir/5_route_drc_filled.rpt
 
 save_stage 5_route

@@ -12,6 +12,14 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_stripe_width -spacing $m5_stripe_spacing \
   -pitch $stripe_pitch -offset [expr {$stripe_pitch / 2.0}]
+
+# The macro grid's halo cuts the straps beside the backlog block, and the
+# rails there would hang from one strap. One more pair stands just clear of
+# the halo.
+set core_x0 [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set halo_strap_offset [expr {$block_right + $macro_halo_x + $m5_halo_clearance - $core_x0}]
+add_pdn_stripe -grid core -layer M5 -width $m5_stripe_width -spacing $m5_stripe_spacing \
+  -pitch $stripe_pitch -offset $halo_strap_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width $m6_stripe_width -spacing $m6_stripe_spacing \
   -pitch $stripe_pitch -offset [expr {$stripe_pitch / 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -28,6 +28,7 @@ set row_pitch 0.54
 set stripe_pitch 4.32
 set m5_stripe_width 0.12
 set m5_stripe_spacing 0.072
+set m5_halo_clearance 0.2          ;# from the macro halo to the first M5 strap
 set m6_stripe_width 0.288
 set m6_stripe_spacing 0.096
 
@@ -43,7 +44,7 @@ set clock_estimate_layer M5         ;# clock wires run on M4 to M6, so M5 prices
 set clock_max_skew 30
 set clock_max_sink_slew 60
 set macro_clock_pins {wclk rclk}
-set hold_margin 10                  ;# the slice reads 4 to 6 ps worse in flat timing
+set hold_margin 20                  ;# the slice reads 4 to 6 ps worse in flat timing
 
 # ROUTING
 set clock_routing_layers M4-M6

@@ -3,14 +3,20 @@ source $stage_dir/../common.tcl
 source $stage_dir/settings.tcl
 
 # One corner a session: with several corners loaded, every view would take
-# the slow corner's clock-to-output.
+# the slow corner's clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
+read_kit_lefs
 read_kit_libs $corner
-read_db $results_dir/3_place.odb
+read_def $results_dir/6_final.def
+read_spef $results_dir/6_final.spef
+
+# The slice is timed through its built tree. The SDC is read as a timing
+# view: no driving cell on the inputs, which would be counted into every arc,
+# and the scan enable left free.
 set ::env(TIMING_VIEW) 1
+set ::clock_tree_built 1
 read_constraints $::env(SDC) func
-set_routing_layers -signal $routing_layers
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 set view_name ${design}_[string tolower [dict get $corner_tags $corner]]

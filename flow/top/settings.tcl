@@ -58,7 +58,25 @@ set slice_power_mw 60.0               ;# estimate until the slice's own run give
 set place_density 0.55
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_layers $min_routing_layer-$max_routing_layer
 set top_scan_chains {16 17}
 
 # CONGESTION
 set demand_bin 4.5                    ;# bin of the demand map
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_estimate_layer M5
+set clock_routing_layers M4-M6
+set clock_max_skew 30
+set clock_max_sink_slew 60
+set bank_clock_pins {wclk rclk}
+set bank_clock_levels 2
+set slice_clock_delay_cell BUFx4_ASAP7_75t_L
+set slice_clock_delay_stages 0
+set hold_margin 10
+
+# ROUTING
+set route_layer_adjustment 0.25
+set route_slew_margin 10              ;# percent, for what extraction adds to the estimate
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

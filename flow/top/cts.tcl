@@ -1,0 +1,67 @@
+set stage_dir [file dirname [file normalize [info script]]]
+source $stage_dir/../common.tcl
+source $stage_dir/settings.tcl
+source $stage_dir/../reports.tcl
+source $stage_dir/../clock_leaves.tcl
+
+read_level_libs {slow fast}
+read_db $results_dir/3_place.odb
+read_constraints $::env(SDC) func
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_wire_rc -clock -layer $clock_estimate_layer
+
+set block [ord::get_db_block]
+
+# BANK CLOCK PINS
+set clock_net [[$block findBTerm clk] getNet]
+set bank_pins [take_macro_clock_pins $block $clock_net [list $bank_master] $bank_clock_pins]
+puts "CTS [llength $bank_pins] bank clock pins taken off the tree"
+
+# TREE
+# The slices' views give the insertion of their own trees, so the builder
+# clocks the slice pins that much ahead of the top's registers.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+report_cts
+
+# BANK CLOCK BUFFERS
+set leaves [register_leaves $clock_net]
+puts "CTS [llength $leaves] register leaf nets without clock gates"
+hang_macro_clock_pins $bank_pins $leaves $clock_buffer [expr {$macro_halo + 0.5}] $bank_clock_levels
+
+# SLICE CLOCK DELAY
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  set pin [$inst getName]/clk
+  set location [pin_centre [$inst findITerm clk]]
+  for {set stage 0} {$stage < $slice_clock_delay_stages} {incr stage} {
+    set name [string map {/ _} $pin]_delay_$stage
+    insert_buffer -buffer_cell $slice_clock_delay_cell -load_pins [list $pin] \
+      -location [list [microns [expr {round([lindex $location 0])}]] [microns [expr {round([lindex $location 1])}]]] \
+      -buffer_name $name -net_name $name
+    set_dont_touch [get_cells $name]
+  }
+}
+
+detailed_placement
+
+# TIMING REPAIR
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+set_wire_rc -clock -layer $clock_estimate_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners 4_cts_tree
+report_clock_latency -include_internal_latency -digits 1
+
+repair_timing -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners 4_cts
+report_clock_latency -include_internal_latency -digits 1
+
+save_stage 4_cts
