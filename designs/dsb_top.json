@@ -58,7 +58,8 @@
       "+test=random +seed=2 +pulses=1",
       "+test=generations",
       "+test=lanes",
-      "+test=match"
+      "+test=match",
+      "+test=lookups"
     ]
   },
   "spec": "doc/interface.rst",

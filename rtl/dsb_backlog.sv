@@ -81,8 +81,16 @@ module dsb_backlog
   assign read_body[BODY_BITS-1:BANK_BITS] = high_read_data[HIGH_BITS-1:0];
 
   // CHECKS
+  // The checks wait for the first reset, because the registers and the reset
+  // pipeline start from random values in simulation. Only the assertions
+  // read the flag, so synthesis drops it with them.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(read && write && (read_address == write_address)));
       assert (!write || (count_q[write_queue] != COUNT_BITS'(BACKLOG_DEPTH)));
       assert (!read || !empty[read_queue]);

@@ -69,6 +69,7 @@ module dsb_lookup
   logic                         push_direct;
   logic [1:0]                   source_queue;
   logic [POINTER_BITS-1:0]      source_pointer;
+  bit                           reset_seen = 1'b0;    // checks only, see CHECKS
 
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
     if (index == INDEX_BITS'(WINDOW_DEPTH - 1)) begin
@@ -252,7 +253,7 @@ module dsb_lookup
 
     // CHECKS
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(refill_here && direct_here));
         assert (!push || pop || (count_q != COUNT_BITS'(WINDOW_DEPTH)));
       end
@@ -289,8 +290,14 @@ module dsb_lookup
   assign apply_flags = response_flags_q;
 
   // CHECKS
+  // The checks wait for the first reset, because the registers and the reset
+  // pipeline start from random values in simulation. Only the assertions
+  // read the flag, so synthesis drops it with them.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!taken || (tag_count_q != TAG_COUNT_BITS'(TAGS)));
       assert (!look_rsp_valid || (tag_count_q > TAG_COUNT_BITS'(response_valid_q)));
     end

@@ -210,8 +210,16 @@ module dsb_port
   );
 
   // CHECKS
+  // The checks wait for the first reset, because the registers and the reset
+  // pipeline start from random values in simulation. Only the assertions
+  // read the flag, so synthesis drops it with them.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       for (int k = 0; k < QUEUES_PER_PORT; k++) begin
         assert (backlog_empty[k] || window_full[k]);
       end

@@ -203,8 +203,16 @@ module dsb_window
   end
 
   // CHECKS
+  // The checks wait for the first reset, because the registers and the reset
+  // pipeline start from random values in simulation. Only the assertions
+  // read the flag, so synthesis drops it with them.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!issue || head_ready);
       assert (!write || !entry_valid[tail_q] || (issue && (head_q == tail_q)));
       assert (!direct || !full || (issue && !refill));
