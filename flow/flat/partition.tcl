@@ -1,0 +1,61 @@
+# SLICE PORT SHARES
+# Outside shares of the slice's ports in ps, as the slice's SDC sets them.
+# The first entry that matches a port and its direction binds. Every minimum
+# share is 0.
+set port_shares {
+  func {
+    {look_rsp_* input 600}
+    {iss_* output 550}
+    {scan_* any 550}
+    {* any 450}
+  }
+  shift {
+    {scan_* any 2500}
+    {* any 2000}
+  }
+}
+
+# UNCERTAINTY
+set setup_uncertainty 30
+set hold_uncertainty 8
+
+proc port_share {mode port direction side} {
+  global port_shares
+  if {$side eq "min"} {
+    return 0.0
+  }
+  foreach entry [dict get $port_shares $mode] {
+    lassign $entry pattern entry_direction share
+    if {[string match $pattern $port] && $entry_direction in [list any $direction]} {
+      return $share
+    }
+  }
+  error "no share for $port in $mode"
+}
+
+# WORST PATH
+# Slack, startpoint and endpoint of a group's worst path, or nothing.
+proc worst_path {side group} {
+  with_output_to_variable text {
+    report_checks -path_delay $side -path_group $group -format summary -group_path_count 1 -digits 3
+  }
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \(.*?\)\s+(\S+) \(.*?\)\s+(-?[0-9.]+)\s*$} $line -> from to slack]} {
+      return [list $slack $from $to]
+    }
+  }
+  return {}
+}
+
+# SLICE PINS
+# Leaf pins of one direction on the slice side of a slice port's net.
+proc inner_pins {slice port direction} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/$port]] {
+    if {![get_property $pin is_hierarchical] && [string match $slice/* [get_full_name $pin]]
+        && [get_property $pin direction] eq $direction} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
