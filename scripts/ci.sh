@@ -42,17 +42,33 @@ step slice-slack python3 scripts/check_slack.py build/slice/reports/3_place_wns.
 step slice-routed-slack python3 scripts/check_slack.py build/slice/reports/6_final_summary.rpt dsb_slice_final_slack
 step slice-route-check make slice-route-check
 step route-check-probe make route-check-probe
-step top-layout make top-place top-images
+step top-layout make top-final top-images top-sources
+step top-sources git diff --exit-code signoff/dsb_top.sources.toml
 step top-early make top-early
 step top-slack python3 scripts/check_slack.py build/top/reports/3_place_wns.rpt dsb_top_place_slack
+step top-routed-slack python3 scripts/check_slack.py build/top/reports/6_final_summary.rpt dsb_top_final_slack
+step top-route-check make top-route-check
 step slice-equiv make slice-equiv
 step top-equiv make top-equiv
 step floorplan-check make floorplan-check
 step slice-slvt python3 scripts/check_vt.py build/slice/6_final.def dsb_slice
-step top-slvt python3 scripts/check_vt.py build/top/3_place.def dsb_top
+step top-slvt python3 scripts/check_vt.py build/top/6_final.def dsb_top
 step slvt-check-probe bash tests/cases/slvt_probe.sh build/top/3_place.def
 step floorplan-check-probe make floorplan-check-probe
 step slack-check-probe python3 scripts/check_slack_probe.py
+
+# SIMULATION OF THE FINAL NETLISTS
+step scan-sim-slice make scan-sim-slice
+step scan-sim-top make scan-sim-top
+step scan-sim-probe make scan-sim-probe
+step xprop-slice make xprop-slice
+step xprop-top make xprop-top
+step xprop-probe make xprop-probe
+
+# DROP OF BOTH LEVELS AND FLAT TIMING
+step drop-check make drop-check
+step drop-check-probe make drop-check-probe
+step flat-check-probe make flat-check-probe
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,4 +1,4 @@
-include = "signoff/dsb_top.limits.toml"
+include = ["signoff/dsb_top.limits.toml", "signoff/dsb_top.sources.toml"]
 design = "designs/dsb_top.json"
 
 [files]
@@ -84,3 +84,8 @@ names = ["iss_data[124]", "iss_data[127]", "iss_data[252]", "iss_data[255]", "is
   "iss_data[383]", "iss_data[508]", "iss_data[511]", "iss_data[636]", "iss_data[639]", "iss_data[764]",
   "iss_data[767]", "iss_data[892]", "iss_data[895]", "iss_data[1020]", "iss_data[1023]"]
 reason = "the kind bit of an issued descriptor is 0 and bit 124 is the issue port's own number"
+
+# GENERATED FILES
+[[rebuilt]]
+built = "build/top/dsb_top.sources.toml"
+committed = "signoff/dsb_top.sources.toml"
