@@ -116,7 +116,11 @@ def read_settings(path):
         for line in handle:
             match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
             if match:
-                values[match.group(1)] = match.group(2).strip("{}")
+                value = match.group(2)
+                if not value.startswith("{"):
+                    # Tcl substitutes $name from a setting made earlier in the file.
+                    value = re.sub(r"\$(\w+)", lambda ref: values.get(ref.group(1), ref.group(0)), value)
+                values[match.group(1)] = value.strip("{}")
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*(#.*)?$", line)
             if match:
                 values[match.group(1)] = match.group(2)
