@@ -102,12 +102,12 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.key
 # router's results repeat.
 ROUTE_THREADS := 8
 CTS_FILES := flow/slice/cts.tcl flow/reports.tcl flow/clock_leaves.tcl
-ROUTE_FILES := flow/route.tcl flow/reports.tcl flow/route_checks.tcl
+ROUTE_FILES := flow/route.tcl flow/reports.tcl flow/route_checks.tcl flow/vt_cap.tcl
 FINAL_FILES := flow/final.tcl flow/reports.tcl flow/physical.tcl
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_128x64.lef
-STREAM_CELLS := $(foreach vt,L R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+  $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeregfile_128x64.lef
+STREAM_CELLS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(SLICE_DIR)/cts.key: FORCE $(SLICE_DIR)/3_place.odb
 	$(call write_key,$(SLICE_DIR)/3_place.odb $(KIT_FILES) $(SLICE_SETTINGS) $(CTS_FILES) constraints/dsb_slice.sdc,$(PNR) $(ROUTE_THREADS))

@@ -10,10 +10,13 @@ set lef_dir $platform_dir/lef
 # THRESHOLD VOLTAGES
 # LVT comes first and gives the flip-flops and clock gates' neighbours. RVT is
 # read for the wrapper's clock gate and the port driver, which name RVT cells.
+# SLVT is read for layout only, so that timing repair can swap the cells of a
+# failing path, and synthesis leaves it alone (the SLVT share has a limit of
+# 35% of the cells).
 if {[info exists ::env(VT_LIST)]} {
   set vt_list $::env(VT_LIST)
 } else {
-  set vt_list {L R}
+  set vt_list {L R SL}
 }
 
 # LIBERTY BY CORNER
@@ -50,7 +53,7 @@ foreach vt $vt_list {
 # take the same pins. Scan cells come only from the flow, and clock gates only
 # from the RTL, since synthesis infers none.
 set dont_use_synth {
-  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *_ASAP7_75t_SL
 }
 set dont_use_layout {
   *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG*

@@ -2,6 +2,7 @@ set stage_dir [file dirname [file normalize [info script]]]
 source $stage_dir/common.tcl
 source $stage_dir/$::env(LEVEL)/settings.tcl
 source $stage_dir/reports.tcl
+source $stage_dir/vt_cap.tcl
 
 read_level_libs {slow fast}
 read_db $results_dir/4_cts.odb
@@ -31,6 +32,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_route_congestion_repaired.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+cap_slvt $slvt_target $slvt_margin
 report_corners 5_global_route_repaired
 
 # ANTENNAS

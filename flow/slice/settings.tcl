@@ -47,7 +47,10 @@ set macro_clock_pins {wclk rclk}
 set hold_margin 20                  ;# the slice reads 4 to 6 ps worse in flat timing
 
 # ROUTING
+set slvt_target 30                     ;# percent of cells, against the limit of 35
+set slvt_margin 20                     ;# ps of setup slack a swap back to LVT must keep
 set clock_routing_layers M4-M6
 set route_layer_adjustment 0.25
 set route_slew_margin 10             ;# percent, for what extraction adds to the estimate
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -153,8 +153,30 @@ source $stage_dir/banks_$bank_arrangement.tcl
 if {[llength $bank_slots] != [llength $banks]} {
   error "arrangement $bank_arrangement gives [llength $bank_slots] places for [llength $banks] banks"
 }
+# The banks' M4 pins are reached through vias to M5. Where an edge of pins
+# stood off the M5 grid in the wrong sense, those vias stood against the
+# macro's own supply bars (some 400 spacing and short violations along one
+# column), so each pin edge is moved to the position on the M5 grid that
+# routed clean: on a track for pins on the right, halfway between two for
+# pins on the left.
+set pin_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $bank_access_layer]] getGridX]
+set track_pitch [expr {[lindex $pin_tracks 1] - [lindex $pin_tracks 0]}]
 foreach name $banks slot $bank_slots {
   lassign $slot x y orient
+  if {$orient eq "MY"} {
+    set edge [dbu [expr {$x + $bank_width}]]
+    set shift 0
+  } else {
+    set edge [dbu $x]
+    set shift [expr {$track_pitch / 2}]
+  }
+  set nearest [lindex $pin_tracks 0]
+  foreach track $pin_tracks {
+    if {abs($track + $shift - $edge) < abs($nearest + $shift - $edge)} {
+      set nearest $track
+    }
+  }
+  set x [expr {$x + [microns [expr {$nearest + $shift - $edge}]]}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 puts "FLOORPLAN banks in arrangement $bank_arrangement"

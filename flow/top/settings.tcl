@@ -20,6 +20,7 @@ set bank_south_margin 4.0
 set bank_column_gap 5.0               ;# lets an outer column's nets rise over the inner one
 set bank_pin_gap 7.56                 ;# between two bank pin edges that face each other
 set bank_stack_gap 1.08
+set bank_access_layer M5              ;# pin edges on its tracks
 set bank_row_band 30.0                ;# between the two rows, for the crossbar
 set bank_arrangement stacks
 set trunk_lane 3.0                    ;# up the column to the die centre
@@ -77,6 +78,9 @@ set slice_clock_delay_stages 0
 set hold_margin 10
 
 # ROUTING
+set slvt_target 30                     ;# percent of cells, against the limit of 35
+set slvt_margin 20                     ;# ps of setup slack a swap back to LVT must keep
 set route_layer_adjustment 0.25
 set route_slew_margin 10              ;# percent, for what extraction adds to the estimate
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

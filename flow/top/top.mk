@@ -49,6 +49,10 @@ $(1)/floorplan.png: $(1)/2_floorplan.def flow/top/picture.tcl
 $(1)/place.png: $(1)/3_place.def flow/top/picture.tcl
 	$$(call logged,env $(TOP_ENV) PICTURE_DEF=$$(abspath $(1)/3_place.def) PICTURE_PNG=$$(abspath $$@) \
 	  PICTURE_WIDTH=4000 $(IMAGE_RUN) flow/top/picture.tcl,$(1)/logs/place_image.log)
+
+$(1)/final.png: $(1)/6_final.def flow/top/picture.tcl
+	$$(call logged,env $(TOP_ENV) PICTURE_DEF=$$(abspath $(1)/6_final.def) PICTURE_PNG=$$(abspath $$@) \
+	  PICTURE_WIDTH=2000 $(IMAGE_RUN) flow/top/picture.tcl,$(1)/logs/final_image.log)
 endef
 
 $(eval $(call top_stages,$(TOP_DIR),$(TOP_ARRANGEMENT),))
@@ -111,7 +115,7 @@ top-route-check: $(TOP_DIR)/5_route.odb
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-congestion: $(TOP_DIR)/congestion.png
-top-images: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/congestion.png
+top-images: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/congestion.png $(TOP_DIR)/final.png
 
 # BANK ARRANGEMENTS
 # Each candidate is floorplanned, placed and globally routed alike at three
