@@ -13,16 +13,23 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-if {$sdc_mode eq "shift"} {
+# A timing view leaves the scan enable free, so that the chip sees both the
+# functional and the shift arcs.
+set timing_view [info exists ::env(TIMING_VIEW)]
+if {!$timing_view && $sdc_mode eq "shift"} {
   # Scan shift holds the scan enable high, so only shift paths are timed.
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {!$timing_view} {
   # Functional mode holds the scan enable low, which removes the shift paths.
   set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without the driver, which the chip's own driver
+# replaces at integration.
+if {!$timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # DERATES
