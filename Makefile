@@ -43,8 +43,11 @@ endef
 
 # SYNTHESIS
 # Each level is synthesized from the package and its own file, and finds its
-# other modules in rtl/. The top keeps the slice as a block.
-TOP_BLOCK_LIBS := $(wildcard $(SLICE_DIR)/dsb_slice_ss.lib)
+# other modules in rtl/. The top keeps the slice as a block, timed by the
+# slice's slow view, which must exist before the top is synthesized. Found
+# by wildcard instead, it was missing in a build from nothing, and the next
+# make call synthesized and laid out the top again.
+TOP_BLOCK_LIBS := $(SLICE_DIR)/dsb_slice_ss.lib
 
 define synthesize
 	$(call logged,env SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
@@ -59,7 +62,7 @@ $(SYNTH_DIR)/dsb_slice/synth.key: FORCE
 $(SLICE_NETLIST): $(SYNTH_DIR)/dsb_slice/synth.key
 	$(call synthesize,dsb_slice,,)
 
-$(SYNTH_DIR)/dsb_top/synth.key: FORCE
+$(SYNTH_DIR)/dsb_top/synth.key: FORCE $(TOP_BLOCK_LIBS)
 	$(call write_key,$(RTL_FILES) $(SYNTH_SCRIPT) flow/kit.tcl constraints/dsb_top.sdc $(TOP_BLOCK_LIBS),$(SYNTH) $(THREADS))
 
 $(TOP_NETLIST): $(SYNTH_DIR)/dsb_top/synth.key
