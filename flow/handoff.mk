@@ -3,7 +3,7 @@ TOP_ABSTRACT := $(TOP_DIR)/dsb_top.lef
 TOP_LIBERTY := $(foreach corner,ss tt ff,$(TOP_DIR)/dsb_top_$(corner).lib)
 TOP_PIN_LIST := $(TOP_DIR)/dsb_top_pins.csv
 
-.PHONY: handoff top-views
+.PHONY: handoff top-views signoff
 
 # TOP VIEWS
 # Each corner's view is written in a session of its own, from the routed top,
@@ -33,3 +33,11 @@ HANDOFF_FILES := dsb_top.gds=$(TOP_DIR)/6_final.gds dsb_top.lef=$(TOP_ABSTRACT) 
 
 handoff: $(TOP_DIR)/6_final.gds $(TOP_ABSTRACT) $(TOP_LIBERTY) $(TOP_PIN_LIST) $(SLICE_DIR)/6_final.odb
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+# FULL SIGN-OFF
+# Runs outside CI and takes hours. Every level is rebuilt in a fresh clone of
+# the commit, so that neither local changes nor earlier builds take part.
+SIGNOFF_RUN_DIR := build/release
+
+signoff:
+	env SIGNOFF="$(SIGNOFF)" THREADS=$(THREADS) bash scripts/full_signoff.sh $(SIGNOFF_RUN_DIR)
