@@ -7,52 +7,98 @@ rectangle of 483.300 x 241.650 um (r04), derived in the Plan. The ports and
 their formats are given in the Interface note (section Top-level ports), and
 the floorplan, clocking and budgets behind them in the Plan.
 
-Both levels are placed at full size with an ideal clock. The hand-off views
-are not built yet (see Not yet built). Pin positions and the bump map below
-come from the placed top of commit 458397a. The clock and power figures are
-the Plan's estimates.
+Both levels are routed to GDS, and the hand-off files below are built from
+the routed top. The block is not signed off yet (open items in
+``signoff/pending``). Pin positions and the bump map below come from the
+placed top of commit 458397a. The power figures are the Plan's estimates.
 
-Views
------
+Hand-off
+--------
 
-The views of both levels are to be written under ``build/views/LEVEL/``.
-The chip needs those of ``dsb_top``. The slice's own views serve the top's
-flat timing. Today only the slice's placed abstract and timing views exist
-(``make slice-views``), which the top's placement uses.
+``make handoff`` collects what chip integration needs into
+``build/handoff/``. Every file comes from the final stage of its level, after
+routing and extraction, and make rebuilds any stage whose inputs have
+changed. ``manifest.csv`` gives each file's size, SHA-256, source and the
+commit it was built from, and notes whether tracked files differed from that
+commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 44
+   :widths: 30 70
 
-   * - view
-     - file under ``build/views/dsb_top/``
-     - notes
-   * - GDS
-     - ``dsb_top.gds``
-     - merged with the slices' GDS and the kit's cells
-   * - LEF
-     - ``dsb_top.lef``
-     - abstract with the signal pins on the die edges and the supply pins
-       on M9
-   * - Liberty
-     - ``dsb_top_ss.lib``, ``dsb_top_tt.lib``, ``dsb_top_ff.lib``
-     - ``func`` mode, one corner per file
-   * - netlist
-     - ``dsb_top.v``, ``dsb_slice.v``
-     - final netlists with the scan chains stitched
-   * - SPEF
-     - ``dsb_top.spef``, ``dsb_slice.spef``
-     - one of each, since the kit has one set of RC rules
-   * - SDC
-     - ``dsb_top_func.sdc``, ``dsb_top_shift.sdc``
-     - the block's constraints by mode, from ``constraints/``
-   * - pin order
-     - ``dsb_top_pins.csv``
-     - every pin with its edge, layer and position
+   * - file
+     - contents
+   * - ``dsb_top.gds``
+     - the routed top merged with the slice's GDS in its four placements and
+       the kit's cells; the register-file macros stay empty cells
+   * - ``dsb_top.lef``
+     - abstract of the routed top (``write_abstract_lef``), with the signal
+       pins on the die edges, the supply pins on the M7 to M9 straps and
+       every routing layer obstructed; the supply pins also hold the ends of
+       the M1, M2 and M6 rails where these meet the die edge
+   * - ``dsb_top_ss.lib``, ``dsb_top_tt.lib``, ``dsb_top_ff.lib``
+     - timing views at the slow, typical and fast corners
+   * - ``dsb_top.v``
+     - the top's final netlist, with ``dsb_slice`` as a block, scan chains
+       stitched and no fill, tap or decap cells
+   * - ``dsb_slice.v``
+     - the slice's final netlist, for all four placements
+   * - ``dsb_top.spef``, ``dsb_slice.spef``
+     - parasitics of each level; the kit has one set of RC rules, so one file
+       serves every corner
+   * - ``dsb_top.sdc``
+     - ``constraints/dsb_top.sdc``, in ``func`` unless ``SIGNOFF_MODE`` is
+       ``shift``
+   * - ``dsb_top_pins.csv``
+     - every signal pin with its direction, the width (along the edge) and
+       length of its shape, its edge, layer and centre, in microns from the
+       die's lower left corner
+   * - ``manifest.csv``
+     - size, SHA-256, source and commit of each file above
 
-Each Liberty view is written in a session with its corner alone, and without
-the input driver of the block's SDC, so that the chip's own drivers are added
-at integration and not counted twice.
+The timing views are written by ``flow/top/views.tcl`` in OpenROAD, which also
+writes the slice's (see ``tools/README.rst``). Each view comes from a session
+with only its corner loaded, reading the final DEF and SPEF and the slice's
+view of the same corner. With several corners loaded, the fast view would get
+the slow corner's clock-to-output and hide hold misses in the chip. The SDC
+is read as a timing view (``TIMING_VIEW``): the clock is propagated, so the
+arcs hold the block's insertion, the input driver is left out, so the chip's
+own driver is not counted twice, and ``scan_en`` is free, so the views hold
+the shift arcs as well. Note that ``scan_en`` then needs about 2.3 ns of setup
+at the slow corner, more than the functional period, because it is a
+constant of ``func`` and switches only in shift.
+
+The SDC sources the sign-off helper ``sdc.tcl`` for ``at_mean_arrival``,
+which gives the port delays a reference pin at the mean clock arrival.
+Integration must supply that helper or an equivalent.
+
+The pin list is written from the final DEF by ``scripts/pin_list.py``, and
+the supply pins are given in the LEF only. ``scripts/handoff.py`` copies the
+files and writes the manifest. Both stop with an error on a missing or
+unreadable input, and the folder is replaced only when every file is in it.
+
+Full sign-off
+-------------
+
+``make signoff`` runs outside CI and takes hours. It clones the current
+commit into ``build/release/dsb``, so local changes and earlier builds take
+no part, and then runs these steps in order, going on after a failure:
+
+* both levels' layout from nothing to GDS, and the top's feed points;
+* ``floorplan-check``, ``scan-sim-slice``, ``scan-sim-top``,
+  ``xprop-slice``, ``xprop-top``, ``drop-check`` and ``flat-timing``
+  with ``flat-check``;
+* ``signoff run`` on ``signoff/dsb_slice.toml`` and then on
+  ``signoff/dsb_top.toml``, each into its own folder under
+  ``build/signoff/``, since the top's check of its levels reads the slice's
+  verdict.
+
+A sign-off step passes only on the verdict SIGNOFF PASS, since OPEN and
+PARTIAL also end with exit 0. The run ends non-zero unless every step passed.
+Each step's log is in ``build/release/logs/`` and the summary in
+``build/release/summary.log``. Sign-off's lock check reads ``../shared/lock``
+beside the project's root, so the clone gets a link to the folder beside the
+working tree, and the run fails if that folder has no ``lock``.
 
 Clock
 -----
@@ -60,8 +106,8 @@ Clock
 ``clk`` enters on the west edge in the south strip, on M6 (y = 4.048 um).
 The insertion from that pin to every register and macro clock pin of both
 levels is planned at about 600 ps, and must stay within 650 ps with a skew of
-at most 120 ps at every corner. No clock tree has been built yet. The Liberty
-views will carry the insertion of each corner.
+at most 120 ps at every corner. The Liberty views carry the insertion of each
+corner.
 
 The block's port budgets count from the mean clock arrival at its port
 registers. The neighbours (the tile routers, the command processor and the
@@ -306,8 +352,6 @@ must be added to its ``[power]`` section before the drop check can run.
 Not yet built
 -------------
 
-* clock trees of both levels, routing, extraction and GDS
-* the hand-off views listed above and their make target
 * hold, insertion and skew figures at any corner
 * the sign-off drop check at either level, and the block's total power from
   the bench's workload activity

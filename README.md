@@ -81,3 +81,11 @@ Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
 comparison), `make model` (protocol models, outside CI), `make test-depth`.
 Build output goes to `build/`.
+
+`make handoff` collects the routed top's GDS, abstract, Liberty views of the
+three corners, both levels' netlists and SPEF, the SDC and a pin list into
+`build/handoff/`, with a manifest of checksums and the commit
+([doc/integration.rst](doc/integration.rst), section Hand-off). `make signoff`
+rebuilds both levels in a fresh clone of the commit, runs `signoff run` at
+each level and the project's own checks, and ends non-zero unless every step
+passed. It takes hours and runs outside CI.
