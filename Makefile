@@ -21,7 +21,7 @@ help:
 	@echo "slice-cts slice-route slice-final"
 	@echo "top-synth, and the top's own stages from flow/top/top.mk"
 	@echo "slice-equiv top-equiv slice-equiv-probe top-equiv-probe"
-	@echo "top-views handoff signoff"
+	@echo "top-views handoff handoff-probe signoff"
 
 # CONTENT KEYS
 # A stage depends on its key, a hash of its inputs' contents and settings.

@@ -76,6 +76,8 @@ The pin list is written from the final DEF by ``scripts/pin_list.py``, and
 the supply pins are given in the LEF only. ``scripts/handoff.py`` copies the
 files and writes the manifest. Both stop with an error on a missing or
 unreadable input, and the folder is replaced only when every file is in it.
+``make handoff-probe`` shows the pin list stopping on a pin moved off the
+die edge and the collector on a missing file.
 
 Full sign-off
 -------------
