@@ -30,12 +30,12 @@ commit.
      - contents
    * - ``dsb_top.gds``
      - the routed top merged with the slice's GDS in its four placements and
-       the kit's cells; the register-file macros stay empty cells
+       the kit's cells, with the register-file macros as empty cells
    * - ``dsb_top.lef``
      - abstract of the routed top (``write_abstract_lef``), with the signal
        pins on the die edges, the supply pins on the M7 to M9 straps and
-       every routing layer obstructed; the supply pins also hold the ends of
-       the M1, M2 and M6 rails where these meet the die edge
+       every routing layer obstructed. The supply pins also hold the ends of
+       the M1, M2 and M6 rails where these meet the die edge.
    * - ``dsb_top_ss.lib``, ``dsb_top_tt.lib``, ``dsb_top_ff.lib``
      - timing views at the slow, typical and fast corners
    * - ``dsb_top.v``
@@ -44,8 +44,8 @@ commit.
    * - ``dsb_slice.v``
      - the slice's final netlist, for all four placements
    * - ``dsb_top.spef``, ``dsb_slice.spef``
-     - parasitics of each level; the kit has one set of RC rules, so one file
-       serves every corner
+     - parasitics of each level, one file for every corner because the kit
+       has one set of RC rules
    * - ``dsb_top.sdc``
      - ``constraints/dsb_top.sdc``, in ``func`` unless ``SIGNOFF_MODE`` is
        ``shift``
@@ -61,10 +61,10 @@ writes the slice's (see ``tools/README.rst``). Each view comes from a session
 with only its corner loaded, reading the final DEF and SPEF and the slice's
 view of the same corner. With several corners loaded, the fast view would get
 the slow corner's clock-to-output and hide hold misses in the chip. The SDC
-is read as a timing view (``TIMING_VIEW``): the clock is propagated, so the
-arcs hold the block's insertion, the input driver is left out, so the chip's
-own driver is not counted twice, and ``scan_en`` is free, so the views hold
-the shift arcs as well. Note that ``scan_en`` then needs about 2.3 ns of setup
+is read as a timing view (``TIMING_VIEW``). The clock is propagated, and the
+arcs hold the block's insertion. The input driver is left out, because the
+chip's own driver will be added at integration. ``scan_en`` is left free, and
+the views hold the shift arcs as well. Note that ``scan_en`` then needs about 2.3 ns of setup
 at the slow corner, more than the functional period, because it is a
 constant of ``func`` and switches only in shift.
 
@@ -83,24 +83,27 @@ Full sign-off
 -------------
 
 ``make signoff`` runs outside CI and takes hours. It clones the current
-commit into ``build/release/dsb``, so local changes and earlier builds take
-no part, and then runs these steps in order, going on after a failure:
+commit into ``build/release/dsb``, where neither local changes nor earlier
+builds take part, and runs these steps in order, going on after a failure:
 
-* both levels' layout from nothing to GDS, and the top's feed points;
+* both levels' layout from nothing to GDS, and the top's feed points
 * ``floorplan-check``, ``scan-sim-slice``, ``scan-sim-top``,
-  ``xprop-slice``, ``xprop-top``, ``drop-check`` and ``flat-timing``
-  with ``flat-check``;
+  ``xprop-slice``, ``xprop-top``, ``drop-check``, and ``flat-timing``
+  with ``flat-check``
 * ``signoff run`` on ``signoff/dsb_slice.toml`` and then on
   ``signoff/dsb_top.toml``, each into its own folder under
-  ``build/signoff/``, since the top's check of its levels reads the slice's
-  verdict.
+  ``build/signoff/``
+
+The slice is signed off first because the top's check of its levels reads the
+slice's verdict.
 
 A sign-off step passes only on the verdict SIGNOFF PASS, since OPEN and
 PARTIAL also end with exit 0. The run ends non-zero unless every step passed.
 Each step's log is in ``build/release/logs/`` and the summary in
 ``build/release/summary.log``. Sign-off's lock check reads ``../shared/lock``
-beside the project's root, so the clone gets a link to the folder beside the
-working tree, and the run fails if that folder has no ``lock``.
+beside the project's root, and beside the clone it would find nothing and
+pass as not applicable. The clone is therefore given a link to the folder
+beside the working tree, and the run fails if that folder has no ``lock``.
 
 Clock
 -----

@@ -23,8 +23,8 @@ $(TOP_PIN_LIST): $(TOP_DIR)/6_final.def scripts/pin_list.py
 	python3 scripts/pin_list.py $< $@
 
 # HAND-OFF
-# The netlists and SPEF come from the final stages, which write them beside
-# the DEF, so the collector fails if one is missing.
+# The final stages write the netlists and SPEF beside the DEF, with no rule
+# of their own, and the collector stops if one is missing.
 HANDOFF_FILES := dsb_top.gds=$(TOP_DIR)/6_final.gds dsb_top.lef=$(TOP_ABSTRACT) \
   $(foreach lib,$(TOP_LIBERTY),$(notdir $(lib))=$(lib)) \
   dsb_top.v=$(TOP_DIR)/6_final.v dsb_slice.v=$(SLICE_DIR)/6_final.v \
