@@ -83,8 +83,9 @@ Full sign-off
 -------------
 
 ``make signoff`` runs outside CI and takes hours. It clones the current
-commit into ``build/release/dsb``, where neither local changes nor earlier
-builds take part, and runs these steps in order, going on after a failure:
+commit into a folder beside the working tree (its name with ``-signoff``
+appended), where neither local changes nor earlier builds take part, and runs
+these steps in order, going on after a failure:
 
 * both levels' layout from nothing to GDS, and the top's feed points
 * ``floorplan-check``, ``scan-sim-slice``, ``scan-sim-top``,
@@ -100,10 +101,9 @@ slice's verdict.
 A sign-off step passes only on the verdict SIGNOFF PASS, since OPEN and
 PARTIAL also end with exit 0. The run ends non-zero unless every step passed.
 Each step's log is in ``build/release/logs/`` and the summary in
-``build/release/summary.log``. Sign-off's lock check reads ``../shared/lock``
-beside the project's root, and beside the clone it would find nothing and
-pass as not applicable. The clone is therefore given a link to the folder
-beside the working tree, and the run fails if that folder has no ``lock``.
+``build/release/summary.log``. The clone stands beside the working tree, not
+inside it, so that sign-off's lock check compares it with the same locked
+limits.
 
 Clock
 -----

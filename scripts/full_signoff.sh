@@ -6,7 +6,6 @@ RUN_DIR=$1
 SIGNOFF=${SIGNOFF:-signoff}
 THREADS=${THREADS:-4}
 MAKE_RUN=${MAKE_RUN:-make}
-TREE=$RUN_DIR/dsb
 LOGS=$RUN_DIR/logs
 passed=0
 failed=0
@@ -39,15 +38,11 @@ in_tree() {
   (cd "$TREE" && "$@")
 }
 
-link_lock() {
-  ln -sn "$(readlink -f ../shared)" "$RUN_DIR/shared" && test -d "$RUN_DIR/shared/lock"
-}
-
 # CLEAN CHECKOUT
-# Sign-off's lock check compares the project with ../shared/lock beside its
-# root, and finds nothing to compare beside the clone, which it takes as not
-# applicable. The clone therefore gets a link to the folder beside this tree.
-rm -rf "$RUN_DIR"
+# The clone stands beside this tree rather than inside it, so that sign-off's
+# lock check finds the same locked limits for it as for this tree.
+TREE=$(cd .. && pwd)/$(basename "$PWD")-signoff
+rm -rf "$RUN_DIR" "$TREE"
 mkdir -p "$LOGS"
 exec > >(tee "$RUN_DIR/summary.log") 2>&1
 commit=$(git rev-parse HEAD)
@@ -55,7 +50,6 @@ changed=$(git status --porcelain --untracked-files=no | wc -l)
 echo "commit $commit, $changed tracked files changed and left out"
 step checkout git clone --quiet --no-checkout . "$TREE"
 step checkout-commit git -C "$TREE" checkout --quiet --detach "$commit"
-step lock-link link_lock
 
 # LAYOUT OF BOTH LEVELS TO GDS
 step slice-layout in_tree "$MAKE_RUN" slice slice-final
