@@ -60,7 +60,8 @@ close $sdc_text
 puts $report "die_reference $die_reference cut_clock_pins [llength $slice_clock_pins]"
 
 # ANNOTATION
-# A driver without parasitics counts only where its net has a load.
+# A driver without parasitics counts only where its net has a load. An
+# output left unconnected (the full adders' CON) has no net and drives nothing.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 set partial 0
@@ -75,8 +76,8 @@ foreach line [split $annotation "\n"] {
       set pin [get_ports -quiet $name]
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
-        && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+    if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
       continue
     }
     incr $section
