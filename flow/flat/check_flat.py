@@ -5,6 +5,9 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from pending_rows import read_pending  # noqa: E402
+
 FLAT_SESSIONS = [("slow", "func"), ("slow", "shift"), ("fast", "func"), ("fast", "shift"), ("typical", "func")]
 ALONE_SESSIONS = [("slow", "func"), ("slow", "shift"), ("fast", "func"), ("fast", "shift")]
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
@@ -56,19 +59,42 @@ PATTERNS = {
 }
 
 
+# Misses of a limit may stand open under a row of the pending list. A broken
+# or missing report never can.
+PENDING_KEYS = {
+    "slack": "dsb_flat_slack",
+    "clock": "dsb_flat_clock",
+    "budget": "dsb_flat_budget",
+}
+
+
 class Check:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = []
+        self.open = []
         self.lines = []
+        self.pending = set(pending)
+        self.missed = set()
 
-    def judge(self, ok, text):
+    def judge(self, ok, text, kind=None):
+        key = PENDING_KEYS.get(kind)
         if ok:
             self.passed += 1
             self.lines.append(f"PASS {text}")
+            return
+        if key:
+            self.missed.add(key)
+        if key in self.pending:
+            self.open.append(text)
+            self.lines.append(f"OPEN {text} [listed as {key}]")
         else:
             self.failed.append(text)
             self.lines.append(f"FAIL {text}")
+
+    def close(self):
+        for key in sorted(self.pending & set(PENDING_KEYS.values()) - self.missed):
+            self.fail(f"{key} is listed as pending but nothing under it misses; remove the row")
 
     def fail(self, text):
         self.judge(False, text)
@@ -183,7 +209,7 @@ def check_flat_report(path, corner, mode, args, config, ports, allowed, check, t
             table["slack"][(corner, mode, check_type, level)] = slack
             text = f"{name}: {check_type} slack {level} {slack:.1f} ps ({rows[0][3]} to {rows[0][4]})"
             if judged:
-                check.judge(slack >= 0.0, text)
+                check.judge(slack >= 0.0, text, "slack")
             else:
                 check.note(f"INFO {text}, not judged at this corner")
 
@@ -209,13 +235,13 @@ def check_flat_report(path, corner, mode, args, config, ports, allowed, check, t
         value = float(insertion[0])
         table["insertion"][(corner, mode)] = value
         check.judge(value <= INSERTION_LIMIT,
-                    f"{name}: clock insertion {value:.1f} ps, limit {INSERTION_LIMIT:.0f} ({insertion[1]})")
+                    f"{name}: clock insertion {value:.1f} ps, limit {INSERTION_LIMIT:.0f} ({insertion[1]})", "clock")
     skew = single(found, "skew", path, check)
     if skew:
         value = float(skew[0])
         table["skew"][(corner, mode)] = value
         check.judge(value <= SKEW_LIMIT,
-                    f"{name}: clock skew {value:.1f} ps, limit {SKEW_LIMIT:.0f} ({skew[1]} to {skew[3]})")
+                    f"{name}: clock skew {value:.1f} ps, limit {SKEW_LIMIT:.0f} ({skew[1]} to {skew[3]})", "clock")
 
     # Partition budgets
     references = {row[0]: row for row in found.get("reference", [])}
@@ -256,7 +282,7 @@ def check_flat_report(path, corner, mode, args, config, ports, allowed, check, t
                         f"margin {margin:.1f} ({row[7]})")
                 judged = corner in (LATE_BUDGET_CORNERS if side == "max" else EARLY_BUDGET_CORNERS)
                 if judged:
-                    check.judge(margin >= 0.0, text)
+                    check.judge(margin >= 0.0, text, "budget")
                 else:
                     check.note(f"INFO {text}, not judged at this corner")
     for slice, bus, side in budgets:
@@ -361,9 +387,10 @@ def main():
     parser.add_argument("--inputs", nargs=4, required=True,
                         metavar=("TOP_NETLIST", "TOP_SPEF", "SLICE_NETLIST", "SLICE_SPEF"))
     parser.add_argument("--summary", type=Path)
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    check = Check()
+    check = Check(read_pending(args.pending))
     table = {name: {} for name in ("slack", "latency", "insertion", "skew", "budget", "alone")}
     try:
         config = tomllib.loads(Path(args.toml).read_text())
@@ -379,10 +406,11 @@ def main():
     for corner, mode in ALONE_SESSIONS:
         check_alone_report(args.dir / f"alone_{corner}_{mode}.rpt", corner, mode, args, check, table)
 
+    check.close()
     lines = [line for line in check.lines if not line.startswith("PASS")]
     lines += summary(table)
     lines.append("")
-    lines.append(f"flat-check: {check.passed} passed, {len(check.failed)} failed")
+    lines.append(f"flat-check: {check.passed} passed, {len(check.open)} open, {len(check.failed)} failed")
     text = "\n".join(lines) + "\n"
     if args.summary:
         args.summary.write_text(text)

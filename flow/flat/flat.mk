@@ -59,11 +59,11 @@ FLAT_PROBE_DIR := $(FLAT_DIR)/probe
 
 flat-check-probe: $(FLAT_REPORTS) $(ALONE_REPORTS)
 	@mkdir -p $(FLAT_PROBE_DIR)/cut_spef
-	python3 tests/cases/flat_check_probe.py --check "$(FLAT_CHECK)" $(FLAT_DIR) $(FLAT_PROBE_DIR)
+	python3 tests/cases/flat_check_probe.py --check "$(FLAT_CHECK) --pending /dev/null" $(FLAT_DIR) $(FLAT_PROBE_DIR)
 	awk '{ print } /^\*END/ { exit }' $(SLICE_FINAL_SPEF) > $(FLAT_PROBE_DIR)/slice_one_net.spef
 	$(call logged,env $(FLAT_ENV) SLICE_SPEF=$(FLAT_PROBE_DIR)/slice_one_net.spef FLAT_CORNER=slow SIGNOFF_MODE=func \
 	  FLAT_REPORT=$(FLAT_PROBE_DIR)/cut_spef/slow_func.rpt $(PNR_RUN) flow/flat/timing.tcl,$(FLAT_PROBE_DIR)/logs/cut_spef.log)
-	python3 tests/cases/flat_check_probe.py --check "$(FLAT_CHECK)" $(FLAT_DIR) $(FLAT_PROBE_DIR) \
+	python3 tests/cases/flat_check_probe.py --check "$(FLAT_CHECK) --pending /dev/null" $(FLAT_DIR) $(FLAT_PROBE_DIR) \
 	  --cut-spef $(FLAT_PROBE_DIR)/cut_spef $(FLAT_PROBE_DIR)/slice_one_net.spef
 
 # DEVELOPMENT INPUTS
