@@ -27,7 +27,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $route_slew_margin {*}[flow_args REPAIR_DESIGN_FLAGS]
 read_constraints $::env(SDC) func
 set_propagated_clock [all_clocks]
-repair_timing -hold_margin $hold_margin
+repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_route_congestion_repaired.rpt
 check_placement -verbose

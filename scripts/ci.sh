@@ -68,6 +68,7 @@ step xprop-probe make xprop-probe
 # DROP OF BOTH LEVELS AND FLAT TIMING
 step drop-check make drop-check
 step drop-check-probe make drop-check-probe
+step flat-check make flat-timing flat-check
 step flat-check-probe make flat-check-probe
 
 echo "ci: ${passed} passed, ${failed} failed"

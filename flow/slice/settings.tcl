@@ -47,6 +47,7 @@ set macro_clock_pins {wclk rclk}
 set hold_margin 20                  ;# the slice reads 4 to 6 ps worse in flat timing
 
 # ROUTING
+set route_setup_margin 0                ;# ps kept in hand at global route
 set slvt_target 30                     ;# percent of cells, against the limit of 35
 set slvt_margin 20                     ;# ps of setup slack a swap back to LVT must keep
 set clock_routing_layers M4-M6

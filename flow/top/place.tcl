@@ -9,24 +9,58 @@ read_constraints $::env(SDC) func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, between it and the logic
+# or the slice pin behind it. The global placer would put an issue port's
+# buffer halfway along its net, over a slice, from where it was legalized far
+# off and the net was buffered again, so each issue buffer is held at its
+# pin until the rest is placed.
+buffer_ports -inputs -outputs
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set issue_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match iss_* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    $buffer setLocation $x [expr {[$core yMin] + $row_height}]
+    $buffer setPlacementStatus FIRM
+    lappend issue_buffers $buffer
+  }
+}
+puts "PORTS [llength $issue_buffers] issue port buffers held beside their pins"
+
 # ISSUE NETS
-# The issue ports run from the slices' issue registers straight to the die
-# pins, over the southern slices on M7, where no cell can stand. Buffers
-# would have to be legalized into the channels and strip, so these nets stay
-# as they are.
+# The issue ports are fed from the slices' issue registers, and a few are
+# tied. Between a slice pin and its port buffer the net runs over the
+# southern slices on M7, where no cell can stand, and a repair buffer would have to be legalized into the
+# channels and strip, so these nets stay as they are.
 set issue_nets 0
 foreach bterm [$block getBTerms] {
-  if {[string match iss_* [$bterm getName]]} {
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
-        set_dont_touch [get_nets [$net getName]]
-        incr issue_nets
+  if {![string match iss_* [$bterm getName]]} {
+    continue
+  }
+  foreach port_iterm [[$bterm getNet] getITerms] {
+    set buffer [$port_iterm getInst]
+    foreach iterm [$buffer getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      foreach slice_iterm [$net getITerms] {
+        if {[[[$slice_iterm getInst] getMaster] getName] eq $slice_master && [$slice_iterm isOutputSignal]} {
+          set_dont_touch [get_nets [$net getName]]
+          incr issue_nets
+        }
       }
     }
   }
 }
-puts "ISSUE $issue_nets nets from slice pins to issue ports are kept unbuffered"
+puts "ISSUE $issue_nets nets from slice pins to the issue port buffers are kept unbuffered"
 
 # GLOBAL PLACEMENT
 if {[info exists ::env(TOP_PLACE_DENSITY)] && $::env(TOP_PLACE_DENSITY) ne ""} {
@@ -36,6 +70,9 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source $stage_dir/scan.tcl
+foreach buffer $issue_buffers {
+  $buffer setPlacementStatus PLACED
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -78,6 +78,7 @@ set slice_clock_delay_stages 0
 set hold_margin 10
 
 # ROUTING
+set route_setup_margin 15                ;# ps of setup kept in hand at global route
 set slvt_target 30                     ;# percent of cells, against the limit of 35
 set slvt_margin 20                     ;# ps of setup slack a swap back to LVT must keep
 set route_layer_adjustment 0.25
