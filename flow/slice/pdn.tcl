@@ -15,11 +15,14 @@ add_pdn_stripe -grid core -layer M5 -width $m5_stripe_width -spacing $m5_stripe_
 
 # The macro grid's halo cuts the straps beside the backlog block, and the
 # rails there would hang from one strap. One more pair stands just clear of
-# the halo.
+# the halo. The macros' clock buffers are placed in a cluster against the
+# halo, so a second pair stands half a pitch further east.
 set core_x0 [microns [[[ord::get_db_block] getCoreArea] xMin]]
 set halo_strap_offset [expr {$block_right + $macro_halo_x + $m5_halo_clearance - $core_x0}]
-add_pdn_stripe -grid core -layer M5 -width $m5_stripe_width -spacing $m5_stripe_spacing \
-  -pitch $stripe_pitch -offset $halo_strap_offset -number_of_straps 1
+foreach offset [list $halo_strap_offset [expr {$halo_strap_offset + $stripe_pitch / 2.0}]] {
+  add_pdn_stripe -grid core -layer M5 -width $m5_stripe_width -spacing $m5_stripe_spacing \
+    -pitch $stripe_pitch -offset $offset -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_stripe_width -spacing $m6_stripe_spacing \
   -pitch $stripe_pitch -offset [expr {$stripe_pitch / 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -27,9 +30,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The macros' supply pins are M4 bars, which the M5 straps cross.
+# The macros' supply pins are M4 bars. The core pitch gives each macro only
+# two M5 straps of a net, so the macro grid lays six pairs of its own, wider
+# and closer, and ties them to the M6 straps above. The last pair stops
+# 0.3 um short of the east edge, where the signal pins are, because the
+# mirrored slices have no M7 feed over the outer column and its current runs
+# east on M6.
 define_pdn_grid -name backlog -macro -cells $macro_master -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -halo [list $macro_halo_x $macro_grid_halo_y $macro_halo_x $macro_grid_halo_y]
+add_pdn_stripe -grid backlog -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing \
+  -pitch $macro_m5_pitch -offset $macro_m5_offset -number_of_straps $macro_m5_pairs
 add_pdn_connect -grid backlog -layers {M4 M5}
+add_pdn_connect -grid backlog -layers {M5 M6}
 
 pdngen

@@ -31,6 +31,12 @@ set m5_stripe_spacing 0.072
 set m5_halo_clearance 0.2          ;# from the macro halo to the first M5 strap
 set m6_stripe_width 0.288
 set m6_stripe_spacing 0.096
+set macro_m5_width 0.216
+set macro_m5_spacing 0.072
+set macro_m5_pitch 1.44
+set macro_m5_offset 0.36            ;# from the macro's west edge
+set macro_m5_pairs 6
+set macro_grid_halo_y 0.54          ;# half a column gap or more, and short of the rows' halo
 
 # PLACEMENT
 set place_density 0.70
