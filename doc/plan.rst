@@ -507,6 +507,45 @@ The slice is fed at its M6 pins from straps directly above, so its own path to
 the rails is short. The top carries the whole block's current from the bumps,
 including the banks in the column.
 
+The slice's grid has rails on M1 and M2, M5 straps of 0.12 um at a 4.32 um
+pitch and the M6 pin straps of 0.288 um at the same pitch. The core pitch
+gives each backlog macro only two M5 straps of a net over its M4 bars, so the
+macro grid lays six pairs of its own over each macro, 0.216 um wide at
+1.44 um, and ties them to the M6 straps. The last pair stops 0.3 um short of
+the pin edge. In the mirrored slices the nearest ``VDD`` feed of the top lies
+about 5.5 um east of the outer column's centre, and that current runs along
+M6, so the straps reach as far east as the pins allow. Two strap pairs stand
+just east of the halo, where the macros' clock buffers are placed.
+
+.. list-table:: Static drop of the slice (limit 0.5%)
+   :header-rows: 1
+
+   * - check
+     - net
+     - before (8fe137e)
+     - after (a89d3b5)
+   * - sign-off ``ir``, workload power, fed over the M6 pins
+     - ``VDD``
+     - 0.555%, at a backlog macro
+     - 0.219%, at a cell
+   * - sign-off ``ir``
+     - ``VSS``
+     - 0.554%, at a backlog macro
+     - 0.278%, at a macro clock buffer
+   * - ``make drop-check``, fed at the top's M7 vias
+     - ``VDD``
+     - 0.577%, outer macro of a mirrored slice
+     - 0.459%, same place
+   * - ``make drop-check``
+     - ``VSS``
+     - 0.407%
+     - 0.495%, at a cell far from the block
+
+The own check's ``VSS`` figure lies close to its limit. Its worst point is a
+cell in the window logic, which the grid change did not touch, and it moves
+with placement. Sign-off's workload puts 8.5 mW on each backlog macro,
+against the 2.5 mW that the own check takes.
+
 Every macro is taken at 2.5 mW at full rate. The sixteen banks draw 40 mW and
 the backlog macros 10 mW per slice.
 
@@ -517,9 +556,8 @@ the backlog macros 10 mW per slice.
 
 At placement the top's drop is 1.21% on ``VDD`` and 0.60% on ``VSS`` in the
 column, with each slice taken at 60 mW and the supply at 0.63 V (r03, stacks).
-These are estimates. The sign-off drop check has not been run at either level,
-and the block's total power is not estimated yet, because it needs the bench's
-workload activity.
+These are estimates. The sign-off drop check has been run on the slice only
+(above), and the block's total power is not estimated yet.
 
 Partition budgets
 -----------------
