@@ -28,9 +28,9 @@ step() {
 }
 
 # FUNCTION
-step slice-function signoff run signoff/dsb_slice.toml -j "$THREADS" --only "${FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+step slice-function signoff run signoff/dsb_slice.toml -j "$THREADS" --only "${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
   --out build/signoff/dsb_slice.function
-step top-function signoff run signoff/dsb_top.toml -j "$THREADS" --only "${FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+step top-function signoff run signoff/dsb_top.toml -j "$THREADS" --only "${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
   --out build/signoff/dsb_top.function
 
 step depth-6-and-14 make test-depth

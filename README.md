@@ -10,32 +10,43 @@ store, the lookups and the command steering; `dsb_slice` is a hardened
 partition placed four times. There is one clock, `clk`, and a synchronous
 reset, `rst_n`.
 
-![Top level after placement: four slices in the corners, the flag banks in the centre column](runs/images/top_place.png)
+![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r08.png)
 
-**Status: not signed off.** Both levels are placed at full size, and the
-slice is also routed to GDS; the top's clock tree and routing, flat timing and
-a whole `signoff run` at either level have not been done yet. The figures
-below come from commit 458397a and later, each from the run named beside it.
+**Status: not signed off.** Both levels are routed to GDS at full size, with
+no router violation and setup and hold met in the flow's extraction at every
+corner. The RTL is frozen (see below). A whole `signoff run` at each level is
+the next step; its verdicts are recorded in `runs/signoff.csv` and the open
+items in `signoff/pending`. The figures below come from the run named beside
+each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | slice routed, sign-off extraction: WNS +20.5 ps; top placed, ideal clock: WNS +13.3 ps | [r05](runs/r05_slice_route.rst), [r04](runs/r04_top_place.rst) |
-| hold at the fast corner, 8 ps uncertainty | met | slice routed: +5.2 ps; top not run | [r05](runs/r05_slice_route.rst) |
+| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | slice +32.1 ps, top +27.6 ps (flow's extraction); top in sign-off's slack check passed on r08's layout before the slice's grid change | [r08](runs/r08_top_ports.rst) |
+| hold at the fast corner, 8 ps uncertainty | met | slice +15.8 ps, top +8.3 ps | [r08](runs/r08_top_ports.rst) |
 | token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency |
 | tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload |
 | commands sustained | 995 per 1,000 cycles | 1,000 | bench, test=workload |
 | slice utilization | 62% | 61.9% at floorplan, 64% placed | [r02](runs/r02_slice_place.rst) |
 | outline | 2:1 rectangle | 483.300 x 241.650 um | [r04](runs/r04_top_place.rst) |
 | channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
-| clock insertion and skew across both levels | 650 ps and 120 ps | slice alone: 245 to 327 ps at SS; across both levels not run (no top tree yet) | [r05](runs/r05_slice_route.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | top 1.21% VDD estimated at placement; slice not run | [r03](runs/r03_top_banks.rst) |
-| SLVT share | at most 35% of cells | 0% at both levels (`scripts/check_vt.py`) | [r05](runs/r05_slice_route.rst), [r04](runs/r04_top_place.rst) |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 19 of 20; top 27 of 30 and 17 of 20 | `signoff run --only mutants`, bench of commit 2aef532 |
-| equivalence of the last netlist with the RTL | proved | slice's routed and top's placed netlist proved (free registers; one-to-one pairing undecided) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
-| cells per slice | about 64,000 | 62,889 at `WINDOW_DEPTH` 13 | [r01](runs/r01_slice_depth.rst) |
-| top's own cells | about 26,000 | 37,991 | top synthesis, commit 458397a |
+| clock insertion and skew across both levels | 650 ps and 120 ps | 591.9 ps and 59.9 ps at SS (flat timing) | [r08](runs/r08_top_ports.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | own check: slice 0.463% VDD, top 1.211%, 1.674% in all | [r08](runs/r08_top_ports.rst) |
+| SLVT share | at most 35% of cells | top 30.0%, slice 2.7% (`scripts/check_vt.py`) | [r08](runs/r08_top_ports.rst) |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | `signoff run --only mutants` |
+| equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
+| cells per slice | about 64,000 | 62,885 synthesized at `WINDOW_DEPTH` 13 | [r01](runs/r01_slice_depth.rst) |
+| top's own cells | about 26,000 | 37,991 synthesized | top synthesis |
 
 Open items, each with its figure, stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 44cd275, the last change under `rtl/`. From here
+`rtl/` and `macros/` change only by ECO, and CI runs sign-off's coverage
+check as well as the bench and mutants. The outline that goes with the frozen
+RTL is the one above: a die of 483.300 x 241.650 um, the slice at its own
+outline, the slice 186.624 x 110.700 um, signals up to M7 at the top and M6 in
+the slice, supplies up to M9 at the top.
 
 ## Repository
 
@@ -70,12 +81,13 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-bench at depths 6 and 14, both levels' flow at full size as far as each
-goes (the slice through detailed routing and GDS, the top through
-placement), `signoff run --early` on each placed DEF, the
-floorplan check and the slack check, and ends with a count of passed and
-failed steps.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the bench at depths 6 and 14, both levels' flow at full size through
+detailed routing and GDS, `signoff run --early` on each placed DEF, the
+floorplan, slack, router, SLVT and equivalence checks, scan shift and
+four-state simulation of the final netlists, the static drop of both levels,
+flat timing across both levels, and the probes that show each own check
+failing on a bad input. It ends with a count of passed and failed steps.
 
 Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
@@ -86,6 +98,6 @@ Build output goes to `build/`.
 three corners, both levels' netlists and SPEF, the SDC and a pin list into
 `build/handoff/`, with a manifest of checksums and the commit
 ([doc/integration.rst](doc/integration.rst), section Hand-off). `make signoff`
-rebuilds both levels in a fresh clone of the commit, runs `signoff run` at
+rebuilds both levels in a fresh clone of the commit, beside the working tree, runs `signoff run` at
 each level and the project's own checks, and ends non-zero unless every step
 passed. It takes hours and runs outside CI.
