@@ -13,10 +13,11 @@ places the hardened partition ``dsb_slice`` four times. Each slice holds eight
 queues. Port-level behaviour is specified in the Interface note, which this
 plan follows.
 
-The design is not signed off. Both levels are synthesized and placed at full
-size with an ideal clock, and no clock tree, routing or extraction has been
-run. A figure measured by a run names it (records in ``runs/``). Every other
-figure is derived here from the kit's files and is marked as an estimate.
+The design is not signed off. Both levels are routed to GDS at full size,
+with timing met in the flow's extraction and flat timing met across both
+levels (r08). A figure measured by a run names it (records in ``runs/``).
+Every other figure is derived here from the kit's files and is marked as an
+estimate.
 
 Units and data flow
 -------------------
@@ -457,14 +458,17 @@ cells that match the slices' internal insertion, so that the banks' output
 registers launch with the top's flip-flops.
 
 With the slice clock pins at 55.3 um above the slice's south edge, the trunk is
-about 360 um and each branch about 116 um. No clock tree has been built yet,
-so the figures below are estimates.
+about 360 um and each branch about 116 um. The tree builder reads the slices'
+insertion from their timing views and reaches the slice clock pins that much
+earlier than the top's registers. The banks' clock pins are taken off the
+clock before the tree is built and hung two levels up the register tree
+after it. Measured in r08 at SS (flow's extraction and flat timing):
 
-* pin to slice clock pins: about 300 ps (estimate)
-* inside the slice: about 300 ps (estimate)
-* insertion at every register of both levels: 600 ps, against the
-  specification's 650 ps at every corner
-* skew across both levels: at most 120 ps at every corner
+* pin to slice clock pins: 260 ps
+* top registers: 539 to 585 ps, banks' clock pins 525 to 560 ps
+* insertion at every register of both levels: 591.9 ps at most, against the
+  specification's 650 ps
+* skew across both levels: 59.9 ps, against 120 ps
 
 The derate of 5% early and late applies to the parts of the tree that two
 registers don't share, about 400 ps on each side of a top-to-slice path, which
@@ -702,6 +706,32 @@ threshold classes. The sign-off command does not count threshold classes, so
 the share is to be counted from each level's final netlist by a script of the
 project. It has not been counted after repair yet.
 
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and RVT only. Layout also reads SLVT, so that timing
+repair can swap the cells of a failing path. Repair on placement estimates
+took SLVT for many paths that sizing would have mended, and left 36.8% of the
+top's cells in SLVT (r07). After the repair on global routes, SLVT cells go
+back to LVT, most slack first, until the share is under 30%, and a swap
+stays only where every path through the cell keeps 20 ps. LVT has the same
+footprint, so the swap moves no cell.
+
+Ports of the top
+----------------
+
+Every port of the top has a buffer of its own. The issue ports' buffers are
+held beside their pins on the south edge through global placement, because
+the placer otherwise put them over a slice, halfway along their nets. The
+nets from the slice pins to these buffers run on M7 over the southern slices,
+where no cell can stand, and repair leaves them as they are.
+
+The banks' pins are 24 nm squares on M4 at the macro's edge, 24 nm from the
+ends of its M4 supply bars. Each bank is moved by at most 24 nm, so that a
+right-facing pin edge lies on an M5 track and a left-facing one halfway
+between two, which is where the router reached them without violations
+(r06, r07).
+
 Scan
 ----
 
@@ -748,9 +778,9 @@ Targets and status
      - status
    * - clock in ``func``
      - 909 ps at SS with 5% OCV, hold at SS and FF
-     - slice routed, +20.5 ps setup at SS and +5.2 ps hold at FF at sign-off
-       extraction (r05); top placed with an ideal clock, +13.3 ps (r04), hold
-       not run
+     - both levels routed: slice +32.1 ps setup at SS and +15.8 ps hold at FF,
+       top +27.6 ps and +8.3 ps (flow's extraction, r08); flat timing met at
+       every corner
    * - token rate (``tokens_per_kcycle``)
      - at least 1,990
      - 2,000 in the bench's workload run
@@ -762,14 +792,14 @@ Targets and status
      - 7 in the bench's latency run
    * - clock insertion and skew
      - at most 650 ps and 120 ps
-     - 600 ps planned; the slice's own tree gives 245 to 327 ps at SS (r05);
-       no top tree yet
+     - 591.9 ps and 59.9 ps at SS in flat timing (r08)
    * - static drop
      - 3% per rail, 2.5% top and 0.5% slice
-     - top 1.21% on ``VDD`` estimated at placement (r03), slice not analysed
+     - own check: slice 0.463%, top 1.211%, 1.674% in all on ``VDD`` (r08);
+       sign-off's ir on the slice 0.219% ``VDD`` and 0.278% ``VSS``
    * - SLVT share
      - at most 35% of cells
-     - 0% at both levels (r04, r05)
+     - top 30.0%, slice 2.7% (r08)
    * - slice utilization
      - 62%
      - 61.9% at the floorplan, 64% placed (r02)
