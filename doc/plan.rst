@@ -464,8 +464,8 @@ earlier than the top's registers. The banks' clock pins are taken off the
 clock before the tree is built and hung two levels up the register tree
 after it. Measured in r08 at SS (flow's extraction and flat timing):
 
-* pin to slice clock pins: 260 ps
-* top registers: 539 to 585 ps, banks' clock pins 525 to 560 ps
+* pin to slice clock pins: 278 to 307 ps
+* top registers: 532 to 589 ps, banks' clock pins 519 to 555 ps
 * insertion at every register of both levels: 591.9 ps at most, against the
   specification's 650 ps
 * skew across both levels: 59.9 ps, against 120 ps
