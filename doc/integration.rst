@@ -351,15 +351,17 @@ of the bump centre takes feed points at the bump's height and 4 um and 8 um
 above and below it, where the strap exists. This gives 594 feed points on each
 rail at commit 458397a.
 
-The top's sign-off configuration does not include these sources yet. They
-must be added to its ``[power]`` section before the drop check can run.
+``make top-sources`` writes these feed points into
+``signoff/dsb_top.sources.toml``, which the top's sign-off configuration
+includes, and CI fails when the committed file differs from the one the
+layout gives.
 
-Not yet built
--------------
+Not yet done
+------------
 
-* hold, insertion and skew figures at any corner
-* the sign-off drop check at either level, and the block's total power from
-  the bench's workload activity
-* the SLVT share of either level after placement repair
-* equivalence of the placement-repaired netlists with synthesis
-* a whole sign-off run of either level
+* the block's total power from the bench's workload activity at the top
+* a whole sign-off run of the top with the slices' recorded verdicts (see
+  ``runs/signoff.csv`` and the README's status)
+* the slices' port budgets are exceeded by the top on some inputs, though
+  flat timing meets every path across the boundary (``dsb_flat_budget`` in
+  ``signoff/pending``)
