@@ -69,3 +69,37 @@ router's, where a global route was run.
      - 0 (real capacity)
      - 0
      - 68.6% of the core
+   * - `r06 <r06_top_route.rst>`_
+     - dsb_top
+     - 8fe137e
+     - clock tree, routing, extraction, GDS
+     - -64.8
+     - -9,465
+     - +5.3 (FF)
+     - 785 edges over adjusted capacity
+     - 483
+     - 95,466 (core, slices included)
+   * - `r07 <r07_top_slvt.rst>`_
+     - dsb_top
+     - f494166
+     - clock tree, routing, extraction, GDS
+     - +2.5
+     - 0
+     - +0.2 (FF)
+     - 501 edges over adjusted capacity
+     - 0
+     - 95,191 (core, slices included)
+   * - `r08 <r08_top_ports.rst>`_
+     - both
+     - 0d0e025
+     - both levels to GDS, flat timing
+     - +27.6 (top), +32.1 (slice)
+     - 0
+     - +8.3 (top, FF), +15.8 (slice, FF)
+     - see r08
+     - 0
+     - see r08
+
+``signoff.csv`` holds the main figures of each level's last whole sign-off
+run, written by ``signoff run --record``; sign-off's record check holds later
+runs to them. It is generated, and is renewed only by that command.
