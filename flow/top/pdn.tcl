@@ -50,8 +50,8 @@ pdngen
 
 # BUMP MAP
 # Each rail has one bump in every cell of a lattice, the two rails offset by
-# half a cell on both axes. The lattice is finer over the centre column,
-# where the banks and the top's own logic draw their current.
+# half a cell on both axes. The slices and the centre column each get a
+# lattice of their own, so that bumps stand clear of the channels.
 proc bump_lattice {x0 x1 y0 y1 pitch} {
   set columns [expr {max(1, round(($x1 - $x0) / $pitch))}]
   set rows [expr {max(1, round(($y1 - $y0) / $pitch))}]

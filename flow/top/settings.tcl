@@ -49,7 +49,7 @@ set m9_strap_width 2.0
 set m9_strap_pitch 10.8
 set upper_resistance 0.01             ;# M8 and M9, per micron at least width
 set bump_pitch_column 25.0            ;# between bumps of one rail over the centre column
-set bump_pitch_slices 50.0            ;# between bumps of one rail over the slices
+set bump_pitch_slices 25.0            ;# over the slices too: at 50, sign-off read 2.93% at the slices' centres
 set bump_size 16.0
 set source_step 4.0                   ;# between feed points along a strap under a bump
 set bank_power_mw 2.5

@@ -87,14 +87,18 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def: private THREADS := $(ROUTE_THREAD
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def &: $(TOP_DIR)/final.key
 	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(TOP_DIR) $(PNR_RUN) flow/final.tcl,$(TOP_DIR)/logs/6_final.log)
 
-# The slice's GDS fills its four placements. The banks stay empty cells.
+# The slice's GDS fills its four placements, each then moved to the box the
+# DEF gives. The banks stay empty cells.
 $(TOP_DIR)/gds.key: FORCE $(TOP_DIR)/6_final.def
-	$(call write_key,$(TOP_DIR)/6_final.def flow/stream.py $(TOP_STREAM_LEFS) $(TOP_STREAM_CELLS),$(STREAM))
+	$(call write_key,$(TOP_DIR)/6_final.def flow/stream.py flow/top/block_places.py $(TOP_STREAM_LEFS) \
+	  $(TOP_STREAM_CELLS),$(STREAM))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.key
 	$(call logged,$(STREAM_RUN) flow/stream.py -rd design=dsb_top -rd def_file=$(TOP_DIR)/6_final.def \
 	  -rd out_file=$@ -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(TOP_STREAM_LEFS)' \
 	  -rd 'cell_gds=$(TOP_STREAM_CELLS)' -rd 'allow_empty=fake.*',$(TOP_DIR)/logs/6_final_gds.log)
+	$(call logged,$(STREAM_RUN) flow/top/block_places.py -rd design=dsb_top -rd gds_file=$@ \
+	  -rd def_file=$(TOP_DIR)/6_final.def -rd block_cells=dsb_slice,$(TOP_DIR)/logs/6_final_blocks.log)
 
 # SIGN-OFF FEED POINTS
 # The bump map gives sign-off's feed points. The committed copy is compared
