@@ -13,15 +13,17 @@ reset, `rst_n`.
 ![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r08.png)
 
 **Status: not signed off.** Both levels are routed to GDS at full size, with
-no router violation and setup and hold met in the flow's extraction at every
-corner. The RTL is frozen (see below). A whole `signoff run` at each level is
-the next step; its verdicts are recorded in `runs/signoff.csv` and the open
-items in `signoff/pending`. The figures below come from the run named beside
-each.
+no router violation and setup and hold met at every corner. The slice is
+signed off: its whole `signoff run` gave SIGNOFF PASS, recorded in
+`runs/signoff.csv` ([r09](runs/r09_signoff.rst)). The top's whole run passed
+26 checks, among them slack, lvs and ir, and has gate-level runs open
+(`dsb_top:gatesim:*`); its drc had not finished when this status was written,
+so it has no verdict yet. The RTL is frozen (see below). Open items stand in
+`signoff/pending`, and the figures below come from the run named beside each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | slice +32.1 ps, top +27.6 ps (flow's extraction); top in sign-off's slack check passed on r08's layout before the slice's grid change | [r08](runs/r08_top_ports.rst) |
+| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's slack passed at both levels (slice setup +19.5 ps, hold +14.9 ps); flow's extraction: slice +32.1 ps, top +27.6 ps | [r09](runs/r09_signoff.rst), [r08](runs/r08_top_ports.rst) |
 | hold at the fast corner, 8 ps uncertainty | met | slice +15.8 ps, top +8.3 ps | [r08](runs/r08_top_ports.rst) |
 | token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency |
 | tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload |
@@ -30,7 +32,7 @@ each.
 | outline | 2:1 rectangle | 483.300 x 241.650 um | [r04](runs/r04_top_place.rst) |
 | channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
 | clock insertion and skew across both levels | 650 ps and 120 ps | 591.9 ps and 59.9 ps at SS (flat timing) | [r08](runs/r08_top_ports.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | own check: slice 0.463% VDD, top 1.211%, 1.674% in all | [r08](runs/r08_top_ports.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir passed at both levels (slice 0.219% VDD, 0.278% VSS); own check: slice 0.463%, top 0.623%, 1.086% in all on VDD | [r09](runs/r09_signoff.rst) |
 | SLVT share | at most 35% of cells | top 30.0%, slice 2.7% (`scripts/check_vt.py`) | [r08](runs/r08_top_ports.rst) |
 | mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | `signoff run --only mutants` |
 | equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
