@@ -314,7 +314,7 @@ form::
     sources.VDD = [["M9", 10.800, 4.082], ["M9", 10.800, 8.082], ...]
     sources.VSS = [["M9", 37.800, 28.248], ...]
 
-Each rail has 80 bumps of 16 um. The die is divided into three regions, and
+Each rail has 180 bumps of 16 um. The die is divided into three regions, and
 each region into a lattice of cells with one bump of each rail per cell. The
 ``VDD`` bump sits a quarter of a cell from the cell's lower left corner on both
 axes, and the ``VSS`` bump three quarters, so the two rails are offset by half
@@ -330,9 +330,9 @@ a cell.
      - bumps per rail
    * - western slices
      - 0 to 186.624
-     - 4 x 5
-     - 46.656 x 48.330
-     - 20
+     - 7 x 10
+     - 26.661 x 24.165
+     - 70
    * - centre column
      - 186.624 to 296.664
      - 4 x 10
@@ -340,16 +340,17 @@ a cell.
      - 40
    * - eastern slices
      - 296.664 to 483.300
-     - 4 x 5
-     - 46.659 x 48.330
-     - 20
+     - 7 x 10
+     - 26.662 x 24.165
+     - 70
 
 The M9 straps are 2 um wide, one of each rail every 10.8 um, with the ``VDD``
 straps centred on multiples of 10.8 um and the ``VSS`` straps 5.4 um east of
 them. Under each bump, every strap of its rail whose centre lies within 8 um
 of the bump centre takes feed points at the bump's height and 4 um and 8 um
-above and below it, where the strap exists. This gives 594 feed points on each
-rail at commit 458397a.
+above and below it, where the strap exists. This gives 1,274 feed points on each
+rail at commit e8f2ef8. With 50 um cells over the slices, sign-off read
+2.93% of drop at the slices' centres, against the top's 2.5% (r09).
 
 ``make top-sources`` writes these feed points into
 ``signoff/dsb_top.sources.toml``, which the top's sign-off configuration
