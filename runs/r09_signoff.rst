@@ -65,11 +65,22 @@ check that had finished when this record was written::
     PASS  mutants      2 of 2 items passed
     OPEN  gatesim      0 of 24 items passed
 
-In all, 26 checks passed and gatesim stands open. Mutants caught at the top
-left survivors 97 and 106 (round-robin order, which the specification leaves
-free). The drc check (sampled windows of the merged GDS) was still running
-when this record was written, so the top has no verdict and no row in
-``runs/signoff.csv`` yet; ``levels`` and ``record`` wait on that verdict.
+The drc check, on 245 of the die's 1,225 windows, failed on two rules that
+stock blocks do not break::
+
+    fail rule/M4.W.3: 1124 of 'M4 vertical width may not be an even integer
+      multiple of its minimum width' at (14.72, 34.32) in dsb_top, ...
+    fail rule/M6.AUX.3: 34 of 'M6 may not bend' at (266.90, 80.84) in dsb_top, ...
+    SIGNOFF FAIL dsb_top (not signed off): 28 passed; failed: drc; open: gatesim
+
+Every M4.W.3 marker lies within 25 um of a slice's outer edge, where the
+backlog macros and the macro grid of r08 stand, so the fault is in the
+slice's layout; the slice's own run drew 46 of its 228 windows and met none
+of them. The M6.AUX.3 markers lie in the centre column at y = 80.8 um. Both
+stand open as ``dsb_top:drc:*``, and the slice's PASS must be read with
+that. The run recorded the top's figures in ``runs/signoff.csv`` (setup
++36.5 ps, hold +8.1 ps, 367.7 mW). Mutants at the top left survivors 97 and
+106 (round-robin order, which the specification leaves free).
 
 Not run: flat timing inside sign-off (it reads the slices' Liberty views as
 given), and devices in lvs (the kit has no LVS deck).

@@ -13,13 +13,15 @@ reset, `rst_n`.
 ![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r08.png)
 
 **Status: not signed off.** Both levels are routed to GDS at full size, with
-no router violation and setup and hold met at every corner. The slice is
-signed off: its whole `signoff run` gave SIGNOFF PASS, recorded in
-`runs/signoff.csv` ([r09](runs/r09_signoff.rst)). The top's whole run passed
-26 checks, among them slack, lvs and ir, and has gate-level runs open
-(`dsb_top:gatesim:*`); its drc had not finished when this status was written,
-so it has no verdict yet. The RTL is frozen (see below). Open items stand in
-`signoff/pending`, and the figures below come from the run named beside each.
+no router violation and setup and hold met at every corner. The slice's
+whole `signoff run` gave SIGNOFF PASS. The top's gave SIGNOFF FAIL with 28
+checks passed (slack, lvs, ir among them): drc found M4 width markers along
+the slices' outer edges, which belong to the slice's layout though the
+slice's own sampled run met none, and M6 bends in the centre column, and the
+gate-level runs from a random start are open. Both runs are recorded in
+`runs/signoff.csv` ([r09](runs/r09_signoff.rst)). The RTL is frozen (see
+below). Open items stand in `signoff/pending`, and the figures below come
+from the run named beside each.
 
 | target | specification | measured | run |
 |---|---|---|---|
