@@ -20,6 +20,10 @@ technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = names(lef_files)
 options.lefdef_config.read_lef_with_def = False
+# Via cells carry the design's name. A block's GDS holds via cells of the
+# same generated names with other shapes, and reading it into the layout
+# would add its shapes to the top's vias (M6 bends at the top's strap ends).
+options.lefdef_config.via_cellname_prefix = f"VIA_{design}_"
 
 layout = pya.Layout()
 layout.read(def_file, options)

@@ -81,14 +81,21 @@ module dsb_backlog
   assign read_body[BODY_BITS-1:BANK_BITS] = high_read_data[HIGH_BITS-1:0];
 
   // CHECKS
-  // The checks wait for the first reset, because the registers and the reset
-  // pipeline start from random values in simulation. Only the assertions
-  // read the flag, so synthesis drops it with them.
+  // The checks wait for the first full reset, CHECK_ARM_CYCLES low in a row,
+  // because the registers and the reset pipelines start from random values in
+  // simulation and can pulse the reset before the bench's own reset arrives.
+  // Only the assertions read these variables, so synthesis drops them.
   bit reset_seen = 1'b0;
+  int unsigned reset_low_cycles = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (rst_n) begin
+      reset_low_cycles <= 0;
+    end else begin
+      reset_low_cycles <= reset_low_cycles + 1;
+      if (reset_low_cycles + 1 >= CHECK_ARM_CYCLES) begin
+        reset_seen <= 1'b1;
+      end
     end
     if (rst_n && reset_seen) begin
       assert (!(read && write && (read_address == write_address)));

@@ -70,6 +70,7 @@ module dsb_lookup
   logic [1:0]                   source_queue;
   logic [POINTER_BITS-1:0]      source_pointer;
   bit                           reset_seen = 1'b0;    // checks only, see CHECKS
+  int unsigned                  reset_low_cycles = 0; // checks only, see CHECKS
 
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
     if (index == INDEX_BITS'(WINDOW_DEPTH - 1)) begin
@@ -290,12 +291,18 @@ module dsb_lookup
   assign apply_flags = response_flags_q;
 
   // CHECKS
-  // The checks wait for the first reset, because the registers and the reset
-  // pipeline start from random values in simulation. Only the assertions
-  // read the flag, so synthesis drops it with them.
+  // The checks wait for the first full reset, CHECK_ARM_CYCLES low in a row,
+  // because the registers and the reset pipelines start from random values in
+  // simulation and can pulse the reset before the bench's own reset arrives.
+  // Only the assertions read these variables, so synthesis drops them.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (rst_n) begin
+      reset_low_cycles <= 0;
+    end else begin
+      reset_low_cycles <= reset_low_cycles + 1;
+      if (reset_low_cycles + 1 >= CHECK_ARM_CYCLES) begin
+        reset_seen <= 1'b1;
+      end
     end
     if (rst_n && reset_seen) begin
       assert (!taken || (tag_count_q != TAG_COUNT_BITS'(TAGS)));

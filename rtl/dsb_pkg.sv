@@ -6,6 +6,13 @@ package dsb_pkg;
   localparam int BACKLOG_DEPTH = 32;              // backlog descriptors per queue
   localparam int QUEUE_CREDITS = WINDOW_DEPTH + BACKLOG_DEPTH;
 
+  // CHECKS
+  // The RTL assertions arm once a module's reset has been low for this many
+  // cycles in a row, the least reset at power-up (doc/interface.rst, Reset).
+  // The reset pipelines start from random values in simulation, and their
+  // four stages alone give at most three low cycles ahead of a high one.
+  localparam int CHECK_ARM_CYCLES = 5;
+
   // TOP GEOMETRY
   localparam int TOKEN_PORTS = 16;
   localparam int SLICES = 4;

@@ -210,14 +210,21 @@ module dsb_port
   );
 
   // CHECKS
-  // The checks wait for the first reset, because the registers and the reset
-  // pipeline start from random values in simulation. Only the assertions
-  // read the flag, so synthesis drops it with them.
+  // The checks wait for the first full reset, CHECK_ARM_CYCLES low in a row,
+  // because the registers and the reset pipelines start from random values in
+  // simulation and can pulse the reset before the bench's own reset arrives.
+  // Only the assertions read these variables, so synthesis drops them.
   bit reset_seen = 1'b0;
+  int unsigned reset_low_cycles = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (rst_n) begin
+      reset_low_cycles <= 0;
+    end else begin
+      reset_low_cycles <= reset_low_cycles + 1;
+      if (reset_low_cycles + 1 >= CHECK_ARM_CYCLES) begin
+        reset_seen <= 1'b1;
+      end
     end
     if (rst_n && reset_seen) begin
       for (int k = 0; k < QUEUES_PER_PORT; k++) begin

@@ -40,7 +40,25 @@ define_pdn_grid -name backlog -macro -cells $macro_master -voltage_domains CORE 
   -halo [list $macro_halo_x $macro_grid_halo_y $macro_halo_x $macro_grid_halo_y]
 add_pdn_stripe -grid backlog -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing \
   -pitch $macro_m5_pitch -offset $macro_m5_offset -number_of_straps $macro_m5_pairs
-add_pdn_connect -grid backlog -layers {M4 M5}
+add_pdn_connect -grid backlog -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid backlog -layers {M5 M6}
 
 pdngen
+
+# The macros' M4 bars are 0.096 um tall, which the deck's width table does not
+# allow (M4.W.3: no even multiple of the minimum width). pdngen sizes the M4
+# part of each M4-M5 via to the whole bar, so in a GDS where the macro is a
+# black box that part stands alone at 0.096 um. With no enclosure in y, as the
+# via rule itself gives, it is one cut high (0.024 um), inside the bar.
+foreach via [[ord::get_db_block] getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set rule [$via getViaGenerateRule]
+  if {$rule eq "NULL" || [$rule getName] ne "M5_M4widePWR0p864"} {
+    continue
+  }
+  set params [$via getViaParams]
+  $params setYBottomEnclosure 0
+  $via setViaParams $params
+}
