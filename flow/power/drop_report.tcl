@@ -9,6 +9,23 @@ proc cell_power_mw {} {
   return [expr {([lindex $groups 3] - [lindex $groups 19]) * 1e3}]
 }
 
+# UPPER METALS
+# The grid solver reads each layer's sheet resistance from the database, in
+# ohms a square. set_layer_rc takes the library's unit per micron at the
+# layer's width instead, so it must not run after this.
+proc set_upper_resistance {} {
+  global upper_layers upper_sheet_resistance
+  set tech [[ord::get_db] getTech]
+  foreach name $upper_layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "no layer $name in the technology"
+    }
+    $layer setResistance $upper_sheet_resistance
+    puts [format "DROP %s at %.3f ohm a square" $name [$layer getResistance]]
+  }
+}
+
 # PIN VOLTAGES
 proc read_pin_voltages {csv_file} {
   set handle [open $csv_file]

@@ -81,6 +81,7 @@ foreach feed_file $feed_files {
 }
 
 # DROP AT EACH FEED MAP
+set_upper_resistance
 set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
 set_pdnsim_net_voltage -net VSS -voltage 0
 set report [open $results_dir/slice_drop.rpt w]

@@ -58,11 +58,8 @@ set power_mw [expr {$cells_mw + $banks * $bank_power_mw + $slices * $slice_mw}]
 puts [format "DROP cells %.2f mW at input activity %s, %d banks at %s mW, %d slices at %s mW" \
   $cells_mw $input_activity $banks $bank_power_mw $slices $slice_mw]
 
-# UPPER LAYERS
-# M8 and M9 have no resistance in the platform, so they take the value that
-# sign-off uses.
-set_layer_rc -layer M8 -resistance $upper_resistance
-set_layer_rc -layer M9 -resistance $upper_resistance
+# UPPER METALS
+set_upper_resistance
 
 # BUMPS
 set bump_file [open $::env(TOP_BUMPS)]
