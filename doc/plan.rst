@@ -558,10 +558,43 @@ the backlog macros 10 mW per slice.
 * all banks over the column: 40 mW over 26,594 um2, 1.5 W/mm2
 * one slice's backlog block: 10 mW over about 1,680 um2, 6.0 W/mm2
 
-At placement the top's drop is 1.21% on ``VDD`` and 0.60% on ``VSS`` in the
-column, with each slice taken at 60 mW and the supply at 0.63 V (r03, stacks).
-These are estimates. The sign-off drop check has been run on the slice only
-(above), and the block's total power is not estimated yet.
+The own drop check at c7145b5 read the routed layouts of both levels, with
+the top fed at its 180 bumps of each rail:
+
+.. list-table:: Own drop check (limits 0.5%, 2.5% and 3%)
+   :header-rows: 1
+
+   * - net
+     - slice
+     - top
+     - in all
+   * - ``VDD``
+     - 0.462% (2.911 mV)
+     - 0.872% (5.495 mV)
+     - 1.334%
+   * - ``VSS``
+     - 0.425% (2.677 mV)
+     - 0.782% (4.925 mV)
+     - 1.207%
+
+The power is taken at the slow corner, with an input activity of 0.1, 60 mW
+for each slice and 2.5 mW for each macro, 326.5 mW in all, and the drop is
+divided by that corner's 0.63 V. M7, M8 and M9 are set to 0.4 ohm a square
+on the database's layers, as sign-off takes them. The earlier set_layer_rc of
+0.01 on M8 and M9 is in the library's kilohms per micron, which at their
+0.04 um width is also 0.4 ohm a square, and the database already held
+0.401 on M7. The change therefore moved no figure by more than 0.002 mV, and
+at 0.8 ohm a square the top reads 1.038%, so the solver does take the value.
+
+We do not yet know why the own check reads below sign-off's ``ir``. On the
+bumps 50 um apart it read 1.21% on the top where sign-off read 2.93% (r09).
+The layer resistances are the same, and the supply is not the cause either,
+because 0.63 V gives a higher percentage than 0.7 V for the same drop. The
+current is about the same too (518 mA here against 525 mA from sign-off's
+367.7 mW at 0.7 V). What remains is how the current is spread (sign-off's
+workload puts 8.5 mW on each backlog macro) and how the grid is fed (here at
+16 um bump squares, in sign-off at its listed feed points). Until that is
+found, a pass of the own check does not stand for a pass of sign-off's ``ir``.
 
 Partition budgets
 -----------------

@@ -34,7 +34,7 @@ from the run named beside each.
 | outline | 2:1 rectangle | 483.300 x 241.650 um | [r04](runs/r04_top_place.rst) |
 | channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
 | clock insertion and skew across both levels | 650 ps and 120 ps | 591.9 ps and 59.9 ps at SS (flat timing) | [r08](runs/r08_top_ports.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir passed at both levels (slice 0.219% VDD, 0.278% VSS); own check: slice 0.463%, top 0.623%, 1.086% in all on VDD | [r09](runs/r09_signoff.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir passed at both levels (slice 0.219% VDD, 0.278% VSS); own drop check at c7145b5: slice 0.462%, top 0.872%, 1.334% in all on VDD, which reads below sign-off (see doc/plan.rst, Power) | [r09](runs/r09_signoff.rst) |
 | SLVT share | at most 35% of cells | top 30.0%, slice 2.7% (`scripts/check_vt.py`) | [r08](runs/r08_top_ports.rst) |
 | mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | `signoff run --only mutants` |
 | equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
