@@ -32,6 +32,9 @@ if {!$timing_view} {
 }
 set_load 4 [all_outputs]
 
+# The issue ports drive the top's wires to the die-edge buffers unbuffered.
+set_load 30 [get_ports {iss_valid[*] iss_data[*]}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -60,6 +63,11 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $shift_inputs
   set_output_delay {*}$outside -max 2000 $shift_outputs
   set_output_delay {*}$outside -min 0 $shift_outputs
+
+  # The issue ports' shift paths run from the slice to the die pins, and the
+  # lookup requests reach the top's first registers early, as in func.
+  set_output_delay {*}$outside -max 2200 [get_ports {iss_valid[*] iss_data[*]}]
+  set_output_delay {*}$outside -min -50 [get_ports {look_req_valid[*] look_req_tile[*] look_req_used[*]}]
   set_input_delay {*}$outside -max 2500 $test_inputs
   set_input_delay {*}$outside -min 0 $test_inputs
   set_output_delay {*}$outside -max 2500 $test_outputs
@@ -67,26 +75,28 @@ if {$sdc_mode eq "shift"} {
 } else {
   # Broadcast lanes, from the top's broadcast register in the centre column
   set lane_inputs [get_ports {lane_valid[*] lane_token[*]}]
-  set_input_delay {*}$outside -max 450 $lane_inputs
+  set_input_delay {*}$outside -max 600 $lane_inputs
   set_input_delay {*}$outside -min 0 $lane_inputs
 
   # Command steering and credits
-  set_input_delay {*}$outside -max 450 [get_ports {cmd_valid cmd_data[*]}]
+  set_input_delay {*}$outside -max 600 [get_ports {cmd_valid cmd_data[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_data[*]}]
   set_output_delay {*}$outside -max 450 [get_ports {crd_return[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {crd_return[*]}]
 
   # Lookup requests
+  # In flat timing the top's request registers hold up to 22 ps past the
+  # slices' mean clock arrival, so the requests are held 50 ps past it here.
   set request_outputs [get_ports {look_req_valid[*] look_req_tile[*] look_req_used[*]}]
-  set_output_delay {*}$outside -max 450 $request_outputs
-  set_output_delay {*}$outside -min 0 $request_outputs
+  set_output_delay {*}$outside -max 500 $request_outputs
+  set_output_delay {*}$outside -min -50 $request_outputs
   set_input_delay {*}$outside -max 450 [get_ports {look_req_ready[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {look_req_ready[*]}]
 
   # Lookup responses leave the flag bank's output register and cross the top's
   # response crossbar, so they get the longest outside share.
   set response_inputs [get_ports {look_rsp_valid[*] look_rsp_flags[*]}]
-  set_input_delay {*}$outside -max 600 $response_inputs
+  set_input_delay {*}$outside -max 640 $response_inputs
   set_input_delay {*}$outside -min 0 $response_inputs
 
   # Issue ports run from the slice register to the die pins, which carry 450 ps

@@ -21,16 +21,53 @@ sdc = ["constraints/dsb_slice.sdc"]
 [[timing.port]]
 name = "look_rsp_*"
 modes = ["func"]
+input_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "look_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [-0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "look_req_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [-0.05, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+output_ns = [0.0, 2.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 30.0
 
 [[timing.port]]
 name = "iss_*"
 modes = ["func"]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
+load_ff = 30.0
 
 [[timing.port]]
 name = "scan_*"

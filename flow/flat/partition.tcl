@@ -1,17 +1,21 @@
 # SLICE PORT SHARES
-# Outside shares of the slice's ports in ps, as the slice's SDC sets them.
-# The first entry that matches a port and its direction binds. Every minimum
-# share is 0.
+# Outside shares of the slice's ports in ps, late and early, as the slice's
+# SDC sets them. The first entry that matches a port and its direction binds.
 set port_shares {
   func {
-    {look_rsp_* input 600}
-    {iss_* output 550}
-    {scan_* any 550}
-    {* any 450}
+    {look_rsp_* input 640 0}
+    {lane_* input 600 0}
+    {cmd_* input 600 0}
+    {look_req_* output 500 -50}
+    {iss_* output 550 0}
+    {scan_* any 550 0}
+    {* any 450 0}
   }
   shift {
-    {scan_* any 2500}
-    {* any 2000}
+    {scan_* any 2500 0}
+    {iss_* output 2200 0}
+    {look_req_* output 2000 -50}
+    {* any 2000 0}
   }
 }
 
@@ -21,13 +25,10 @@ set hold_uncertainty 8
 
 proc port_share {mode port direction side} {
   global port_shares
-  if {$side eq "min"} {
-    return 0.0
-  }
   foreach entry [dict get $port_shares $mode] {
-    lassign $entry pattern entry_direction share
+    lassign $entry pattern entry_direction late early
     if {[string match $pattern $port] && $entry_direction in [list any $direction]} {
-      return $share
+      return [expr {$side eq "max" ? $late : $early}]
     }
   }
   error "no share for $port in $mode"

@@ -25,6 +25,11 @@ insert_buffer -buffer_cell $port_buffer -net scan_en -buffer_name scan_en_port -
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design {*}[flow_args REPAIR_DESIGN_FLAGS]
+
+# SETUP REPAIR
+# The window's entry registers miss by about 45 ps here with an ideal clock.
+# Repaired now, they no longer wait for the tree's repair.
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
