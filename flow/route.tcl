@@ -44,6 +44,40 @@ puts "ANTENNA [check_antennas] nets over the rules"
 detailed_route -output_drc $reports_dir/5_route_drc.rpt -verbose 1
 puts "ROUTER DRC [drt::detailed_route_num_drvs] violations after detailed route"
 
+# ROUTER ECO
+# Where the route does not close, the wires of the signal nets named in the
+# remaining violations are taken up and routed again on their guides. The
+# top's centre column once stopped at 197 violations, which one round cleared.
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+  set rerouted [dict create]
+  set drc_file [open $reports_dir/5_route_drc.rpt]
+  while {[gets $drc_file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set rerouted $name 1
+      }
+    }
+  }
+  close $drc_file
+  foreach name [dict keys $rerouted] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ROUTER ECO round $round: [dict size $rerouted] nets routed again"
+  detailed_route -output_drc $reports_dir/5_route_drc.rpt -verbose 1
+  puts "ROUTER DRC [drt::detailed_route_num_drvs] violations after ECO round $round"
+}
+
 # FILL
 # Filler cells close every gap in the rows, beside the taps.
 filler_placement $filler_masters
