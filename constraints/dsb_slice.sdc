@@ -64,10 +64,11 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -max 2000 $shift_outputs
   set_output_delay {*}$outside -min 0 $shift_outputs
 
-  # The issue ports' shift paths run from the slice to the die pins, and the
-  # lookup requests reach the top's first registers early, as in func.
+  # The issue ports' shift paths run from the slice to the die pins. The
+  # requests and credits keep their hold requirements of func.
   set_output_delay {*}$outside -max 2200 [get_ports {iss_valid[*] iss_data[*]}]
   set_output_delay {*}$outside -min -50 [get_ports {look_req_valid[*] look_req_tile[*] look_req_used[*]}]
+  set_output_delay {*}$outside -min -30 [get_ports {crd_return[*]}]
   set_input_delay {*}$outside -max 2500 $test_inputs
   set_input_delay {*}$outside -min 0 $test_inputs
   set_output_delay {*}$outside -max 2500 $test_outputs
@@ -82,11 +83,12 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -max 600 [get_ports {cmd_valid cmd_data[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_data[*]}]
   set_output_delay {*}$outside -max 450 [get_ports {crd_return[*]}]
-  set_output_delay {*}$outside -min 0 [get_ports {crd_return[*]}]
+  set_output_delay {*}$outside -min -30 [get_ports {crd_return[*]}]
 
   # Lookup requests
-  # In flat timing the top's request registers hold up to 22 ps past the
-  # slices' mean clock arrival, so the requests are held 50 ps past it here.
+  # In flat timing the top's request and credit registers hold up to 22 ps
+  # past the slices' mean clock arrival, so the requests are held 50 ps past
+  # it here, and the credits 30 ps.
   set request_outputs [get_ports {look_req_valid[*] look_req_tile[*] look_req_used[*]}]
   set_output_delay {*}$outside -max 500 $request_outputs
   set_output_delay {*}$outside -min -50 $request_outputs
@@ -96,7 +98,7 @@ if {$sdc_mode eq "shift"} {
   # Lookup responses leave the flag bank's output register and cross the top's
   # response crossbar, so they get the longest outside share.
   set response_inputs [get_ports {look_rsp_valid[*] look_rsp_flags[*]}]
-  set_input_delay {*}$outside -max 640 $response_inputs
+  set_input_delay {*}$outside -max 600 $response_inputs
   set_input_delay {*}$outside -min 0 $response_inputs
 
   # Issue ports run from the slice register to the die pins, which carry 450 ps
@@ -107,13 +109,13 @@ if {$sdc_mode eq "shift"} {
 
   # Reset and slice number
   set other_inputs [get_ports {rst_n slice_id[*]}]
-  set_input_delay {*}$outside -max 450 $other_inputs
+  set_input_delay {*}$outside -max 500 $other_inputs
   set_input_delay {*}$outside -min 0 $other_inputs
 
   # Test ports pass through the top to the die pins, with 360 ps there and
-  # up to 150 ps of wire.
-  set_input_delay {*}$outside -max 550 $test_inputs
+  # up to 210 ps of wire.
+  set_input_delay {*}$outside -max 600 $test_inputs
   set_input_delay {*}$outside -min 0 $test_inputs
-  set_output_delay {*}$outside -max 550 $test_outputs
+  set_output_delay {*}$outside -max 600 $test_outputs
   set_output_delay {*}$outside -min 0 $test_outputs
 }

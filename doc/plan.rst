@@ -582,46 +582,66 @@ uncertainty and that share.
      - inside
      - top side of the path (estimate)
    * - ``lane_valid``, ``lane_token``
-     - 450 ps
-     - 429 ps
-     - broadcast register and about 116 um, about 200 ps
+     - 600 ps
+     - 279 ps
+     - broadcast register and about 116 um, about 200 ps; 536 ps in flat timing
    * - ``cmd_valid``, ``cmd_data``
-     - 450 ps
-     - 429 ps
-     - steering register and about 116 um, about 200 ps
+     - 600 ps
+     - 279 ps
+     - steering register and about 116 um, about 200 ps; 553 ps in flat timing
    * - ``crd_return``
-     - 450 ps
+     - 450 ps, and -30 ps early
      - 429 ps
      - about 116 um to the credit register, about 150 ps
-   * - ``look_req_valid``, ``look_req_tile``, ``look_req_used``,
-       ``look_req_ready``
+   * - ``look_req_valid``, ``look_req_tile``, ``look_req_used``
+     - 500 ps, and -50 ps early
+     - 379 ps
+     - about 116 um to the channel register, about 200 ps; 450 ps in flat timing
+   * - ``look_req_ready``
      - 450 ps
      - 429 ps
-     - about 116 um to or from the channel register, about 200 ps
-   * - ``rst_n``
-     - 450 ps
-     - 429 ps
-     - second stage of the top's reset pipeline, about 200 ps
+     - about 116 um from the channel register, about 200 ps
+   * - ``rst_n``, ``slice_id``
+     - 500 ps
+     - 379 ps
+     - second stage of the top's reset pipeline, about 200 ps; 465 ps in flat
+       timing
    * - ``look_rsp_valid``, ``look_rsp_flags``
      - 600 ps
      - 279 ps
-     - bank output register 240 ps, crossbar about 200 ps, wire about 60 ps
+     - bank output register 240 ps, crossbar about 200 ps, wire about 60 ps;
+       up to 643 ps in flat timing
    * - ``iss_valid``, ``iss_data``
-     - 550 ps
+     - 550 ps, with 30 fF
      - 329 ps
-     - 450 ps at the die and the top wire (about 16 ps from a northern slice)
+     - 450 ps at the die and the top wire
    * - ``scan_in``, ``scan_out``
-     - 550 ps
-     - 329 ps
-     - 360 ps at the die and up to about 150 ps of wire
+     - 600 ps
+     - 279 ps
+     - 360 ps at the die and up to about 210 ps of wire; 571 ps in flat timing
 
 The delay estimates use the kit's SS LVT Liberty (a flip-flop's clock to
 output of 70 to 90 ps and a buffer stage of 40 to 60 ps) and the platform's
 layer resistance and capacitance. The bank's clock to output is the macro's
 typical figure of 218 ps with the 10% derate of a typical-only view, so the
-lookup response rests on an estimate. For a northern slice's issue net, 131 um
-of M7 (1.6 kOhm and 19 fF) into the 4 fF pin load gives about 16 ps, far
-inside the 100 ps that the issue share keeps for the top wire.
+lookup response rests on an estimate.
+
+The first budgets gave 450 ps to the lanes, the commands, the requests and
+the reset and 600 ps to the responses. Flat timing of the routed top (r08 and
+r10) measured the top's side of those paths at up to 553 ps and 643 ps, and
+found the top's request and credit registers holding up to 22 ps past the
+slices' mean clock arrival. Every path across the boundary met, so the budgets
+were raised to the measured shares with some margin, and the requests and
+credits were given hold requirements of 50 ps and 30 ps past the edge (r10).
+
+The responses keep 600 ps. Their registers in the slice are clocked about
+40 ps before the mean arrival at SS and after it at FF, so each response input
+carries about 120 ps of hold buffers at SS. At 640 ps the slice met by 0.4 to
+12 ps from one layout to the next, and sign-off read 0.8 ps at 660 ps. The
+top's side measures up to 643 ps, so this budget stays open in
+``signoff/pending`` while every response path meets in flat timing. The issue nets run unbuffered from a slice pin to the die-edge buffer,
+and the routed top puts about 28 fF on them, so the slice's SDC loads the
+issue ports with 30 fF in place of the 4 fF of the other ports.
 
 At placement the top meets every path into the slices' timing views with an
 ideal clock (r04). The lookup response into the four slices has +24.1 to
@@ -642,13 +662,14 @@ Each budget holds in all four placements for these reasons.
 * A mirrored slice is the same netlist and placement, so its own paths are the
   R0 slice's.
 
-The flat timing script is to check every slice port path against its budget in
-all four placements, with extracted parasitics of both levels. It needs routed
-views and has not been run.
+Flat timing (``make flat-check``) checks every slice port path against its
+budget in all four placements, with the extracted parasitics of both levels.
 
 In ``shift`` every slice port has 2.0 ns outside, except ``scan_en``,
 ``scan_in`` and ``scan_out``, which pass through the top and take 2.5 ns
-(2.0 ns at the die and up to 0.5 ns across the top's ``scan_en`` tree).
+(2.0 ns at the die and up to 0.5 ns across the top's ``scan_en`` tree), and
+the issue ports, which take 2.2 ns. The requests keep their 50 ps hold
+requirement there too.
 
 Modes and corners
 -----------------
@@ -809,3 +830,20 @@ Targets and status
 
 The bench figures come from the sign-off function check with its eleven runs,
 on the RTL and bench of commit ef0d1cb.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 44cd275, with the outline derived above: a die of
+483.300 x 241.650 um (2:1), slices of 186.624 x 110.700 um at 62%
+utilization, and channels of 11.988 um. From there a change under ``rtl/`` or
+``macros/`` needs a reason from a report, a review or a failing test.
+
+One change has been made since. Sign-off's gate-level runs of the top from a
+random start fired a slice assertion (``dsb_lookup.sv``), because the top's
+and the slice's reset pipelines, starting from random values, can pulse a
+slice's reset low for a cycle before the testbench's reset arrives, and the
+assertions armed on the first low cycle (r09). Commit 61b36c1 arms them after
+``CHECK_ARM_CYCLES`` (5) low cycles in a row, the least reset at power-up that
+the interface specification allows. Only the assertions read the new
+variables, and the slice's synthesized netlist is unchanged by it.

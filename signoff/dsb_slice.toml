@@ -21,7 +21,7 @@ sdc = ["constraints/dsb_slice.sdc"]
 [[timing.port]]
 name = "look_rsp_*"
 modes = ["func"]
-input_ns = [0.0, 0.64]
+input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -36,6 +36,34 @@ load_ff = 4.0
 name = "cmd_*"
 modes = ["func"]
 input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "crd_return*"
+modes = ["func"]
+output_ns = [-0.03, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "crd_return*"
+modes = ["shift"]
+output_ns = [-0.03, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -72,8 +100,8 @@ load_ff = 30.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -45,9 +45,14 @@ Open items, each with its figure, stand in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 44cd275, the last change under `rtl/`. From here
-`rtl/` and `macros/` change only by ECO, and CI runs sign-off's coverage
-check as well as the bench and mutants. The outline that goes with the frozen
+The RTL is frozen at commit 44cd275. From there `rtl/` and `macros/` change
+only with a reason from a report, a review or a failing test, and CI runs
+sign-off's coverage check as well as the bench and mutants. One change has
+been made since, to the assertions alone: commit 61b36c1 arms them after five
+low reset cycles in a row instead of the first, because the reset pipelines'
+random start values fired one in sign-off's gate-level runs of the top (r09).
+The slice's synthesized netlist is unchanged by it (doc/plan.rst, RTL
+freeze). The outline that goes with the frozen
 RTL is the one above: a die of 483.300 x 241.650 um, the slice at its own
 outline, the slice 186.624 x 110.700 um, signals up to M7 at the top and M6 in
 the slice, supplies up to M9 at the top.
