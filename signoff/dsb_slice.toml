@@ -26,17 +26,82 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = "iss_*"
+name = "lane_*"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "crd_return*"
+modes = ["func"]
+output_ns = [-0.03, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "crd_return*"
+modes = ["shift"]
+output_ns = [-0.03, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "look_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [-0.05, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "look_req_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [-0.05, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+output_ns = [0.0, 2.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 30.0
+
+[[timing.port]]
+name = "iss_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 30.0
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
