@@ -13,12 +13,12 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 KIT_FILES := flow/kit.tcl flow/common.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help slice slice-synth slice-floorplan slice-place slice-views slice-images slice-early \
+.PHONY: FORCE help slice slice-synth slice-floorplan slice-place slice-views slice-images slice-final-image slice-early \
   slice-cts slice-route slice-final top-synth top-early clean-slice ci model test-depth slice-route-check route-check-probe
 
 help:
 	@echo "slice-synth slice-floorplan slice-place slice-views slice-images slice-early slice"
-	@echo "slice-cts slice-route slice-final"
+	@echo "slice-cts slice-route slice-final slice-final-image"
 	@echo "top-synth, and the top's own stages from flow/top/top.mk"
 	@echo "slice-equiv top-equiv slice-equiv-probe top-equiv-probe"
 	@echo "top-views handoff handoff-probe signoff"
@@ -158,10 +158,14 @@ $(SLICE_DIR)/floorplan.png: $(SLICE_DIR)/2_floorplan_image.key
 $(SLICE_DIR)/place.png: $(SLICE_DIR)/3_place_image.key
 	$(call logged,env IMAGE_DEF=$(SLICE_DIR)/3_place.def IMAGE_FILE=$@ $(IMAGE_RUN) flow/image.tcl,$(SLICE_DIR)/logs/place_image.log)
 
+$(SLICE_DIR)/final.png: $(SLICE_DIR)/6_final_image.key
+	$(call logged,env IMAGE_DEF=$(SLICE_DIR)/6_final.def IMAGE_FILE=$@ $(IMAGE_RUN) flow/image.tcl,$(SLICE_DIR)/logs/final_image.log)
+
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 slice-place: $(SLICE_DIR)/3_place.odb
 slice-views: $(SLICE_VIEWS)
 slice-images: $(SLICE_DIR)/floorplan.png $(SLICE_DIR)/place.png
+slice-final-image: $(SLICE_DIR)/final.png
 slice: slice-views slice-images
 
 # EARLY SIGN-OFF

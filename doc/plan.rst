@@ -558,8 +558,8 @@ the backlog macros 10 mW per slice.
 * all banks over the column: 40 mW over 26,594 um2, 1.5 W/mm2
 * one slice's backlog block: 10 mW over about 1,680 um2, 6.0 W/mm2
 
-The own drop check at c7145b5 read the routed layouts of both levels, with
-the top fed at its 180 bumps of each rail:
+The own drop check read the routed layouts of both levels at a8bd939, with
+the top fed at its 180 bumps of each rail (r10):
 
 .. list-table:: Own drop check (limits 0.5%, 2.5% and 3%)
    :header-rows: 1
@@ -569,16 +569,23 @@ the top fed at its 180 bumps of each rail:
      - top
      - in all
    * - ``VDD``
-     - 0.462% (2.911 mV)
-     - 0.872% (5.495 mV)
-     - 1.334%
+     - 0.890% (5.609 mV)
+     - 0.625% (3.938 mV)
+     - 1.515%
    * - ``VSS``
-     - 0.425% (2.677 mV)
-     - 0.782% (4.925 mV)
-     - 1.207%
+     - 0.652% (4.107 mV)
+     - 0.826% (5.204 mV)
+     - 1.478%
+
+The slice's share is over its 0.5% at the south edge, where the issue
+outputs leave. The slice's SDC now loads them with the top's 30 fF, and the
+check's vectorless activity toggles them about 0.6 times a cycle, so 72
+output buffers there draw 0.51 mW in 16 x 3 um. Sign-off's ir, with the
+bench's activity, reads 0.333% on the same slice. The item stands open in
+``signoff/pending``.
 
 The power is taken at the slow corner, with an input activity of 0.1, 60 mW
-for each slice and 2.5 mW for each macro, 326.5 mW in all, and the drop is
+for each slice and 2.5 mW for each macro, 323.7 mW in all, and the drop is
 divided by that corner's 0.63 V. M7, M8 and M9 are set to 0.4 ohm a square
 on the database's layers, as sign-off takes them. The earlier set_layer_rc of
 0.01 on M8 and M9 is in the library's kilohms per micron, which at their
@@ -832,8 +839,8 @@ Targets and status
      - status
    * - clock in ``func``
      - 909 ps at SS with 5% OCV, hold at SS and FF
-     - both levels routed: slice +32.1 ps setup at SS and +15.8 ps hold at FF,
-       top +27.6 ps and +8.3 ps (flow's extraction, r08); flat timing met at
+     - both levels routed: slice +22.1 ps setup at SS and +16.6 ps hold at FF,
+       top +6.3 ps and +4.0 ps (flow's extraction, r10); flat timing met at
        every corner
    * - token rate (``tokens_per_kcycle``)
      - at least 1,990
@@ -846,14 +853,14 @@ Targets and status
      - 7 in the bench's latency run
    * - clock insertion and skew
      - at most 650 ps and 120 ps
-     - 591.9 ps and 59.9 ps at SS in flat timing (r08)
+     - 581.5 ps and 71.6 ps at SS in flat timing (r10)
    * - static drop
      - 3% per rail, 2.5% top and 0.5% slice
-     - own check: slice 0.463%, top 1.211%, 1.674% in all on ``VDD`` (r08);
-       sign-off's ir on the slice 0.219% ``VDD`` and 0.278% ``VSS``
+     - own check: slice 0.890%, top 0.625%, 1.515% in all on ``VDD`` (r10);
+       sign-off's ir on the slice 0.333% ``VDD`` and 0.348% ``VSS`` (r10)
    * - SLVT share
      - at most 35% of cells
-     - top 30.0%, slice 2.7% (r08)
+     - top 30.0%, slice 1.8% (r10)
    * - slice utilization
      - 62%
      - 61.9% at the floorplan, 64% placed (r02)

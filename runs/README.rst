@@ -99,6 +99,16 @@ router's, where a global route was run.
      - see r08
      - 0
      - see r08
+   * - `r10 <r10_drc_budgets.rst>`_
+     - both
+     - a8bd939
+     - both levels to GDS, whole sign-off, flat timing
+     - +6.3 (top), +22.1 (slice)
+     - 0
+     - +4.0 (top, FF), +16.6 (slice, FF)
+     - see r10
+     - 0
+     - see r10
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later

@@ -17,15 +17,15 @@ dsb_slice,wire_length_um,625619
 dsb_top,bench_commands_per_kcycle,1000
 dsb_top,bench_token_to_issue_cycles,7
 dsb_top,bench_tokens_per_kcycle,2000
-dsb_top,cell_area_um2,8015.28
+dsb_top,cell_area_um2,7931.53
 dsb_top,core_area_um2,115746
 dsb_top,die_area_um2,116789
 dsb_top,excepted_endpoints,0
 dsb_top,exceptions,2
-dsb_top,hold_slack_ns,0.008143
+dsb_top,hold_slack_ns,0.008003
 dsb_top,period_ns,0.909
-dsb_top,power_mw,367.678
-dsb_top,setup_slack_ns,0.036505
-dsb_top,synth_cells,38148
+dsb_top,power_mw,366.479
+dsb_top,setup_slack_ns,0.022169
+dsb_top,synth_cells,37928
 dsb_top,timed_endpoints,21056
-dsb_top,wire_length_um,866281
+dsb_top,wire_length_um,834740

@@ -10,36 +10,36 @@ store, the lookups and the command steering; `dsb_slice` is a hardened
 partition placed four times. There is one clock, `clk`, and a synchronous
 reset, `rst_n`.
 
-![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r08.png)
+![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r10.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size, with
-no router violation and setup and hold met at every corner. The slice's
-whole `signoff run` gave SIGNOFF PASS. The top's gave SIGNOFF FAIL with 28
-checks passed (slack, lvs, ir among them): drc found M4 width markers along
-the slices' outer edges, which belong to the slice's layout though the
-slice's own sampled run met none, and M6 bends in the centre column, and the
-gate-level runs from a random start are open. Both runs are recorded in
-`runs/signoff.csv` ([r09](runs/r09_signoff.rst)). The RTL is frozen (see
-below). Open items stand in `signoff/pending`, and the figures below come
-from the run named beside each.
+**Status: signed off at both levels.** Both levels are routed to GDS at full
+size, with no router violation and setup and hold met at every corner. The
+whole `signoff run` gave SIGNOFF PASS on the slice (27 checks passed) and on
+the top (30 checks passed) at commit a8bd939, and both runs are recorded in
+`runs/signoff.csv` ([r10](runs/r10_drc_budgets.rst)). Sign-off's drc samples
+windows: 245 of the top's 1,225, and four draws of 46 of the slice's 228,
+met no marker. The RTL is frozen (see below). Open items of the project's
+own checks stand in `signoff/pending`: flat timing's seven port budget
+misses, each on a path that meets flat, and the own drop check's slice
+share. The figures below come from the run named beside each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's slack passed at both levels (slice setup +19.5 ps, hold +14.9 ps); flow's extraction: slice +32.1 ps, top +27.6 ps | [r09](runs/r09_signoff.rst), [r08](runs/r08_top_ports.rst) |
-| hold at the fast corner, 8 ps uncertainty | met | slice +15.8 ps, top +8.3 ps | [r08](runs/r08_top_ports.rst) |
+| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's slack passed at both levels (setup: slice +28.1 ps, top +22.2 ps); flow's extraction: slice +22.1 ps, top +6.3 ps | [r10](runs/r10_drc_budgets.rst) |
+| hold at the fast corner, 8 ps uncertainty | met | sign-off: slice +16.3 ps, top +8.0 ps | [r10](runs/r10_drc_budgets.rst) |
 | token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency |
 | tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload |
 | commands sustained | 995 per 1,000 cycles | 1,000 | bench, test=workload |
 | slice utilization | 62% | 61.9% at floorplan, 64% placed | [r02](runs/r02_slice_place.rst) |
 | outline | 2:1 rectangle | 483.300 x 241.650 um | [r04](runs/r04_top_place.rst) |
 | channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
-| clock insertion and skew across both levels | 650 ps and 120 ps | 591.9 ps and 59.9 ps at SS (flat timing) | [r08](runs/r08_top_ports.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir passed at both levels (slice 0.219% VDD, 0.278% VSS); own drop check at c7145b5: slice 0.462%, top 0.872%, 1.334% in all on VDD, which reads below sign-off (see doc/plan.rst, Power) | [r09](runs/r09_signoff.rst) |
-| SLVT share | at most 35% of cells | top 30.0%, slice 2.7% (`scripts/check_vt.py`) | [r08](runs/r08_top_ports.rst) |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | `signoff run --only mutants` |
+| clock insertion and skew across both levels | 650 ps and 120 ps | 581.5 ps and 71.6 ps at SS (flat timing) | [r10](runs/r10_drc_budgets.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir passed at both levels (slice 0.333% VDD, 0.348% VSS; top 2.036% and 2.224%); own drop check: slice 0.890% (open, see `signoff/pending`), top 0.625%, 1.515% in all on VDD | [r10](runs/r10_drc_budgets.rst) |
+| SLVT share | at most 35% of cells | top 30.0%, slice 1.8% (`scripts/check_vt.py`) | [r10](runs/r10_drc_budgets.rst) |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20; the survivors are a lookup's first pick after reset and three round-robin orders | [r10](runs/r10_drc_budgets.rst) |
 | equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
-| cells per slice | about 64,000 | 62,885 synthesized at `WINDOW_DEPTH` 13 | [r01](runs/r01_slice_depth.rst) |
-| top's own cells | about 26,000 | 37,991 synthesized | top synthesis |
+| cells per slice | about 64,000 | 62,760 synthesized at `WINDOW_DEPTH` 13 | [r10](runs/r10_drc_budgets.rst) |
+| top's own cells | about 26,000 | 37,928 synthesized | [r10](runs/r10_drc_budgets.rst) |
 
 Open items, each with its figure, stand in `signoff/pending`.
 
