@@ -52,8 +52,8 @@ def add_untimed(path, slice, port):
 # Each doctored copy changes one report in one way, and names the words that
 # a new FAIL line of the check must hold.
 DOCTORED = [
-    ("budget_over", "slow_func.rpt", lambda p: set_budget(p, "max", "u_slice2", "lane_token", outside=470.0),
-     "u_slice2 lane_token max outside 470.0"),
+    ("budget_over", "slow_func.rpt", lambda p: set_budget(p, "max", "u_slice2", "lane_token", outside=620.0),
+     "u_slice2 lane_token max outside 620.0"),
     ("budget_min_under", "fast_func.rpt", lambda p: set_budget(p, "min", "u_slice1", "look_req_ready", outside=-3.0),
      "u_slice1 look_req_ready min outside -3.0"),
     ("margin_forged", "slow_func.rpt", lambda p: set_budget(p, "max", "u_slice0", "look_rsp_flags", margin=25.0),
