@@ -100,8 +100,9 @@ failing on a bad input. It ends with a count of passed and failed steps.
 
 Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
-comparison), `make model` (protocol models, outside CI), `make test-depth`.
-Build output goes to `build/`.
+comparison), `make model` (protocol models, outside CI), `make test-depth`,
+`make slice-final-image` (the routed slice's picture). Build output goes to
+`build/`.
 
 `make handoff` collects the routed top's GDS, abstract, Liberty views of the
 three corners, both levels' netlists and SPEF, the SDC and a pin list into
