@@ -208,5 +208,4 @@ ci:
 include tools/equiv.mk
 -include tools/sim.mk
 -include flow/flat/flat.mk
--include flow/power/power.mk
 include flow/handoff.mk

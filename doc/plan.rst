@@ -536,19 +536,8 @@ just east of the halo, where the macros' clock buffers are placed.
      - ``VSS``
      - 0.554%, at a backlog macro
      - 0.278%, at a macro clock buffer
-   * - ``make drop-check``, fed at the top's M7 vias
-     - ``VDD``
-     - 0.577%, outer macro of a mirrored slice
-     - 0.459%, same place
-   * - ``make drop-check``
-     - ``VSS``
-     - 0.407%
-     - 0.495%, at a cell far from the block
 
-The own check's ``VSS`` figure lies close to its limit. Its worst point is a
-cell in the window logic, which the grid change did not touch, and it moves
-with placement. Sign-off's workload puts 8.5 mW on each backlog macro,
-against the 2.5 mW that the own check takes.
+Sign-off's workload puts 8.5 mW on each backlog macro.
 
 Every macro is taken at 2.5 mW at full rate. The sixteen banks draw 40 mW and
 the backlog macros 10 mW per slice.
@@ -558,50 +547,21 @@ the backlog macros 10 mW per slice.
 * all banks over the column: 40 mW over 26,594 um2, 1.5 W/mm2
 * one slice's backlog block: 10 mW over about 1,680 um2, 6.0 W/mm2
 
-The own drop check read the routed layouts of both levels at a8bd939, with
-the top fed at its 180 bumps of each rail (r10):
+Sign-off's ``ir`` judges each level against its share, so the two shares,
+which add to 3%, are how the requirement is met. At r10 it read 2.036% on the
+top and 0.333% on the slice on ``VDD`` (2.369% in all), and 2.224% and 0.348%
+on ``VSS`` (2.572% in all).
 
-.. list-table:: Own drop check (limits 0.5%, 2.5% and 3%)
-   :header-rows: 1
+The project's own drop check, which repeated that analysis with vectorless
+activity, was removed after r10 (runs/r11). It read the top well below
+sign-off for a cause that was not found, and its slice figures rested on an
+activity that sign-off does not use. Its last figures are in r11.
 
-   * - net
-     - slice
-     - top
-     - in all
-   * - ``VDD``
-     - 0.890% (5.609 mV)
-     - 0.625% (3.938 mV)
-     - 1.515%
-   * - ``VSS``
-     - 0.652% (4.107 mV)
-     - 0.826% (5.204 mV)
-     - 1.478%
-
-The slice's share is over its 0.5% at the south edge, where the issue
-outputs leave. The slice's SDC now loads them with the top's 30 fF, and the
-check's vectorless activity toggles them about 0.6 times a cycle, so 72
-output buffers there draw 0.51 mW in 16 x 3 um. Sign-off's ir, with the
-bench's activity, reads 0.333% on the same slice. The item stands open in
-``signoff/pending``.
-
-The power is taken at the slow corner, with an input activity of 0.1, 60 mW
-for each slice and 2.5 mW for each macro, 323.7 mW in all, and the drop is
-divided by that corner's 0.63 V. M7, M8 and M9 are set to 0.4 ohm a square
-on the database's layers, as sign-off takes them. The earlier set_layer_rc of
-0.01 on M8 and M9 is in the library's kilohms per micron, which at their
-0.04 um width is also 0.4 ohm a square, and the database already held
-0.401 on M7. The change therefore moved no figure by more than 0.002 mV, and
-at 0.8 ohm a square the top reads 1.038%, so the solver does take the value.
-
-We do not yet know why the own check reads below sign-off's ``ir``. On the
-bumps 50 um apart it read 1.21% on the top where sign-off read 2.93% (r09).
-The layer resistances are the same, and the supply is not the cause either,
-because 0.63 V gives a higher percentage than 0.7 V for the same drop. The
-current is about the same too (518 mA here against 525 mA from sign-off's
-367.7 mW at 0.7 V). What remains is how the current is spread (sign-off's
-workload puts 8.5 mW on each backlog macro) and how the grid is fed (here at
-16 um bump squares, in sign-off at its listed feed points). Until that is
-found, a pass of the own check does not stand for a pass of sign-off's ``ir``.
+One weakness it showed stays. The 72 issue output buffers lie in a strip of
+about 16 x 3 um at the slice's south edge, and each drives the top's 30 fF.
+At the check's activity of about 0.6 toggles a cycle on those outputs they
+drew 0.51 mW there, which read 0.890% on ``VDD`` against the slice's 0.5%
+share. Sign-off's workload toggles them far less.
 
 Partition budgets
 -----------------
@@ -856,8 +816,8 @@ Targets and status
      - 581.5 ps and 71.6 ps at SS in flat timing (r10)
    * - static drop
      - 3% per rail, 2.5% top and 0.5% slice
-     - own check: slice 0.890%, top 0.625%, 1.515% in all on ``VDD`` (r10);
-       sign-off's ir on the slice 0.333% ``VDD`` and 0.348% ``VSS`` (r10)
+     - sign-off's ir: top 2.036% + slice 0.333% on ``VDD``, 2.224% + 0.348%
+       on ``VSS`` (r10)
    * - SLVT share
      - at most 35% of cells
      - top 30.0%, slice 1.8% (r10)

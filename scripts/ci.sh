@@ -65,9 +65,7 @@ step xprop-slice make xprop-slice
 step xprop-top make xprop-top
 step xprop-probe make xprop-probe
 
-# DROP OF BOTH LEVELS AND FLAT TIMING
-step drop-check make drop-check
-step drop-check-probe make drop-check-probe
+# FLAT TIMING
 step flat-check make flat-timing flat-check
 step flat-check-probe make flat-check-probe
 

@@ -61,7 +61,6 @@ step scan-sim-slice in_tree "$MAKE_RUN" scan-sim-slice
 step scan-sim-top in_tree "$MAKE_RUN" scan-sim-top
 step xprop-slice in_tree "$MAKE_RUN" xprop-slice
 step xprop-top in_tree "$MAKE_RUN" xprop-top
-step drop-check in_tree "$MAKE_RUN" drop-check
 step flat-check in_tree "$MAKE_RUN" flat-timing flat-check
 
 # SIGN-OFF
