@@ -1,4 +1,5 @@
 HANDOFF_DIR := build/handoff
+HANDOFF_THREADS := 2
 TOP_ABSTRACT := $(TOP_DIR)/dsb_top.lef
 TOP_LIBERTY := $(foreach corner,ss tt ff,$(TOP_DIR)/dsb_top_$(corner).lib)
 TOP_PIN_LIST := $(TOP_DIR)/dsb_top_pins.csv
@@ -8,6 +9,7 @@ TOP_PIN_LIST := $(TOP_DIR)/dsb_top_pins.csv
 # TOP VIEWS
 # Each corner's view is written in a session of its own, from the routed top,
 # its extraction and the slice's view of the same corner.
+$(TOP_DIR)/views.key $(TOP_ABSTRACT) $(TOP_LIBERTY): private THREADS := $(HANDOFF_THREADS)
 $(TOP_DIR)/views.key: FORCE $(TOP_DIR)/6_final.odb
 	$(call write_key,$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_INPUTS) $(TOP_VIEWS) flow/top/views.tcl,$(VIEW) $(THREADS))
 
@@ -23,34 +25,137 @@ $(TOP_PIN_LIST): $(TOP_DIR)/6_final.def scripts/pin_list.py
 	python3 scripts/pin_list.py $< $@
 
 # HAND-OFF
-# The final stages write the netlists and SPEF beside the DEF, with no rule
-# of their own, and the collector stops if one is missing.
-HANDOFF_FILES := dsb_top.gds=$(TOP_DIR)/6_final.gds dsb_top.lef=$(TOP_ABSTRACT) \
-  $(foreach lib,$(TOP_LIBERTY),$(notdir $(lib))=$(lib)) \
-  dsb_top.v=$(TOP_DIR)/6_final.v dsb_slice.v=$(SLICE_DIR)/6_final.v \
-  dsb_top.spef=$(TOP_DIR)/6_final.spef dsb_slice.spef=$(SLICE_DIR)/6_final.spef \
-  dsb_top.sdc=$(TOP_SDC) dsb_top_pins.csv=$(TOP_PIN_LIST)
+# Everything is made from the routed databases and collected in one folder
+# with a manifest. The final stages write the netlists and SPEF beside the
+# DEF, with no rule of their own, and the collector stops if one is missing.
+HANDOFF_WORK := build/handoff_build
+HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+HANDOFF_MODES := func shift
 
-handoff: $(TOP_DIR)/6_final.gds $(TOP_ABSTRACT) $(TOP_LIBERTY) $(TOP_PIN_LIST) $(SLICE_DIR)/6_final.odb
-	python3 scripts/handoff.py --out $(HANDOFF_DIR) $(HANDOFF_FILES)
+# CONSTRAINTS
+# Each level's SDC is read in each mode on the routed netlist and extraction,
+# with the tree built, and written out with every port delay resolved to a
+# number against its reference register.
+HANDOFF_slice_INPUTS := $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef constraints/dsb_slice.sdc
+HANDOFF_slice_ENV := DESIGN=dsb_slice NETLIST=$(SLICE_DIR)/6_final.v SPEF=$(SLICE_DIR)/6_final.spef \
+  SDC=constraints/dsb_slice.sdc
+HANDOFF_slice_VIEWS :=
+HANDOFF_top_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_SDC) $(TOP_VIEWS)
+HANDOFF_top_ENV := DESIGN=dsb_top NETLIST=$(TOP_DIR)/6_final.v SPEF=$(TOP_DIR)/6_final.spef SDC=$(TOP_SDC) \
+  SLICE_LIB=$(TOP_SLICE_LIB)
+HANDOFF_top_VIEWS := $(TOP_SLICE_LIB)
+
+define handoff_sdc
+$(HANDOFF_WORK)/dsb_$(1)_$(2).sdc: private THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/dsb_$(1)_$(2).sdc: $(HANDOFF_$(1)_INPUTS) flow/handoff/sdc.tcl $(KIT_FILES) $(SIGNOFF_HOME)/sdc.tcl
+	$$(call logged,env $(HANDOFF_$(1)_ENV) RESULTS_DIR=$(HANDOFF_WORK) SIGNOFF_MODE=$(2) HANDOFF_SDC=$$@ \
+	  $$(PNR_RUN) flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/dsb_$(1)_$(2)_sdc.log)
+
+# The SDC is read alone with the package's netlist, parasitics and views.
+$(HANDOFF_WORK)/dsb_$(1)_$(2)_load.log: private THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/dsb_$(1)_$(2)_load.log: $(HANDOFF_WORK)/dsb_$(1)_$(2).sdc flow/handoff/load_sdc.tcl flow/kit.tcl
+	env LOAD_DESIGN=dsb_$(1) LOAD_NETLIST=$(word 2,$(HANDOFF_$(1)_INPUTS)) LOAD_SPEF=$(word 3,$(HANDOFF_$(1)_INPUTS)) \
+	  LOAD_VIEWS="$(HANDOFF_$(1)_VIEWS)" LOAD_SDC=$$< $$(PNR_RUN) flow/handoff/load_sdc.tcl > $$@.new 2>&1 \
+	  || { tail -20 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach level,slice top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+HANDOFF_SDCS := $(foreach level,slice top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/dsb_$(level)_$(mode).sdc))
+HANDOFF_LOADS := $(HANDOFF_SDCS:.sdc=_load.log)
+
+$(HANDOFF_WORK)/sdc_load.rpt: $(HANDOFF_LOADS) scripts/check_sdc_load.py
+	python3 scripts/check_sdc_load.py $(HANDOFF_LOADS) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# BUDGETS
+# The port delays, loads and drivers of the written SDCs, by port group.
+$(HANDOFF_WORK)/dsb_%_budgets.csv: $(HANDOFF_WORK)/dsb_%_func.sdc $(HANDOFF_WORK)/dsb_%_shift.sdc scripts/budgets.py
+	python3 scripts/budgets.py $@ func=$(word 1,$^) shift=$(word 2,$^)
+
+# PIN ORDER AND FEED POINTS
+$(HANDOFF_WORK)/dsb_slice_pins.csv: $(SLICE_DIR)/6_final.def $(TOP_DIR)/6_final.def scripts/pin_list.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_list.py $< $@ --placed-in $(TOP_DIR)/6_final.def --instances $(HANDOFF_SLICES)
+
+$(HANDOFF_WORK)/dsb_top_feed_points.csv: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/6_final.def scripts/feed_points.py
+	@mkdir -p $(@D)
+	python3 scripts/feed_points.py $(TOP_DIR)/power_sources.toml $(TOP_DIR)/bumps.csv $(TOP_DIR)/6_final.def $@
+
+# FLAT TIMING
+# Worst paths into and out of each placement, read with the constraints that
+# flat timing wrote: setup at the slow corner and hold at the fast one.
+define handoff_boundary
+$(HANDOFF_WORK)/boundary_$(1)_$(2).rpt: private THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/boundary_$(1)_$(2).rpt: $(FLAT_DIR)/$(1)_$(2).rpt flow/handoff/boundary.tcl flow/kit.tcl
+	$$(call logged,env $(FLAT_ENV) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) BOUNDARY_SIDE=$(3) \
+	  FLAT_SDC=$(FLAT_DIR)/$(1)_$(2).sdc BOUNDARY_REPORT=$$@ $$(PNR_RUN) flow/handoff/boundary.tcl,$(HANDOFF_WORK)/logs/boundary_$(1)_$(2).log)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_boundary,slow,$(mode),max)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_boundary,fast,$(mode),min)))
+
+HANDOFF_BOUNDARY := $(foreach session,slow_func slow_shift fast_func fast_shift,$(HANDOFF_WORK)/boundary_$(session).rpt)
+
+$(HANDOFF_WORK)/flat_check.rpt: $(FLAT_REPORTS) $(ALONE_REPORTS) flow/flat/check_flat.py signoff/pending signoff/dsb_slice.toml
+	@mkdir -p $(@D)
+	$(FLAT_CHECK) --summary $@ $(FLAT_DIR) > $(HANDOFF_WORK)/flat_check.log || { tail -20 $(HANDOFF_WORK)/flat_check.log; exit 1; }
+
+# COLLECTION
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_FLAT := $(foreach session,slow_func slow_shift fast_func fast_shift typical_func,$(session).rpt $(session)_ports.rpt) \
+  $(foreach mode,$(HANDOFF_MODES),slow_$(mode)_setup.paths fast_$(mode)_hold.paths)
+HANDOFF_FILES := \
+  dsb_slice/dsb_slice.gds=$(SLICE_DIR)/6_final.gds dsb_slice/dsb_slice.lef=$(SLICE_DIR)/dsb_slice.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),dsb_slice/dsb_slice_$(corner).lib=$(SLICE_DIR)/dsb_slice_$(corner).lib) \
+  dsb_slice/dsb_slice.v=$(SLICE_DIR)/6_final.v dsb_slice/dsb_slice.spef=$(SLICE_DIR)/6_final.spef \
+  $(foreach mode,$(HANDOFF_MODES),dsb_slice/dsb_slice_$(mode).sdc=$(HANDOFF_WORK)/dsb_slice_$(mode).sdc) \
+  dsb_slice/dsb_slice_pins.csv=$(HANDOFF_WORK)/dsb_slice_pins.csv \
+  dsb_slice/dsb_slice_budgets.csv=$(HANDOFF_WORK)/dsb_slice_budgets.csv \
+  dsb_top/dsb_top.gds=$(TOP_DIR)/6_final.gds dsb_top/dsb_top.lef=$(TOP_ABSTRACT) \
+  $(foreach lib,$(TOP_LIBERTY),dsb_top/$(notdir $(lib))=$(lib)) \
+  dsb_top/dsb_top.v=$(TOP_DIR)/6_final.v dsb_top/dsb_top.spef=$(TOP_DIR)/6_final.spef \
+  $(foreach mode,$(HANDOFF_MODES),dsb_top/dsb_top_$(mode).sdc=$(HANDOFF_WORK)/dsb_top_$(mode).sdc) \
+  dsb_top/dsb_top_pins.csv=$(TOP_PIN_LIST) dsb_top/dsb_top_budgets.csv=$(HANDOFF_WORK)/dsb_top_budgets.csv \
+  dsb_top/dsb_top_feed_points.csv=$(HANDOFF_WORK)/dsb_top_feed_points.csv \
+  $(foreach file,$(HANDOFF_FLAT),timing/flat_$(file)=$(FLAT_DIR)/$(file)) \
+  $(foreach file,$(HANDOFF_BOUNDARY) $(HANDOFF_WORK)/flat_check.rpt,timing/$(notdir $(file))=$(file)) \
+  $(foreach sdc,$(HANDOFF_SDCS),timing/$(notdir $(sdc:.sdc=_reference.rpt))=$(sdc:.sdc=_reference.rpt) \
+    timing/$(notdir $(sdc:.sdc=_load.log))=$(sdc:.sdc=_load.log)) \
+  timing/sdc_load.rpt=$(HANDOFF_WORK)/sdc_load.rpt
+
+HANDOFF_INPUTS := $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS) $(TOP_DIR)/6_final.gds $(TOP_ABSTRACT) $(TOP_LIBERTY) \
+  $(TOP_PIN_LIST) $(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc_load.rpt $(HANDOFF_WORK)/dsb_slice_budgets.csv \
+  $(HANDOFF_WORK)/dsb_top_budgets.csv $(HANDOFF_WORK)/dsb_slice_pins.csv $(HANDOFF_WORK)/dsb_top_feed_points.csv \
+  $(HANDOFF_BOUNDARY) $(HANDOFF_WORK)/flat_check.rpt
+
+handoff: $(HANDOFF_INPUTS) flow/handoff/made.csv
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --made flow/handoff/made.csv $(HANDOFF_FILES)
 
 # BAD INPUT
-# The pin list must stop on a pin moved off the die edge, and the collector
-# on a missing file, without leaving a folder behind.
+# The pin list must stop on a pin moved off the die edge, the collector on a
+# missing file and on an SDC that sources a file, and neither may leave a
+# folder behind.
 HANDOFF_PROBE_DIR := build/handoff_probe
 
-handoff-probe: $(TOP_DIR)/6_final.def
+handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_func.sdc
 	@rm -rf $(HANDOFF_PROBE_DIR) && mkdir -p $(HANDOFF_PROBE_DIR)
 	awk '/^    - tok_data\[5\] /{ hit = 1 } hit && /FIXED/{ sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 200000 120000 )"); hit = 0 } \
 	  { print } /^END PINS/{ exit }' $< > $(HANDOFF_PROBE_DIR)/moved_pin.def
 	python3 scripts/pin_list.py $(HANDOFF_PROBE_DIR)/moved_pin.def $(HANDOFF_PROBE_DIR)/pins.csv \
 	  2> $(HANDOFF_PROBE_DIR)/pins.log; test $$? -eq 1
 	grep -q 'pin tok_data\[5\] touches 0 die edges' $(HANDOFF_PROBE_DIR)/pins.log
-	python3 scripts/handoff.py --out $(HANDOFF_PROBE_DIR)/out dsb_top.sdc=$(TOP_SDC) \
+	python3 scripts/handoff.py --out $(HANDOFF_PROBE_DIR)/out dsb_top_pins.csv=$(TOP_PIN_LIST) \
 	  dsb_top.lef=$(HANDOFF_PROBE_DIR)/missing.lef 2> $(HANDOFF_PROBE_DIR)/handoff.log; test $$? -eq 1
 	grep -q 'missing.lef is missing or empty' $(HANDOFF_PROBE_DIR)/handoff.log
 	test ! -e $(HANDOFF_PROBE_DIR)/out -a ! -e $(HANDOFF_PROBE_DIR)/out.new
-	@echo "PASS the pin list stops on a pin off the edge, and the collector on a missing file"
+	{ cat $(HANDOFF_WORK)/dsb_slice_func.sdc; echo 'source $(SIGNOFF_HOME)/sdc.tcl'; } > $(HANDOFF_PROBE_DIR)/sources.sdc
+	python3 scripts/handoff.py --out $(HANDOFF_PROBE_DIR)/out dsb_top_pins.csv=$(TOP_PIN_LIST) \
+	  dsb_slice_func.sdc=$(HANDOFF_PROBE_DIR)/sources.sdc 2> $(HANDOFF_PROBE_DIR)/sources.log; test $$? -eq 1
+	grep -q 'sources.sdc:[0-9]* reads a file outside the package: source ' $(HANDOFF_PROBE_DIR)/sources.log
+	test ! -e $(HANDOFF_PROBE_DIR)/out -a ! -e $(HANDOFF_PROBE_DIR)/out.new
+	@echo "PASS the pin list stops on a pin off the edge, and the collector on a missing file and on an SDC that sources a file"
 
 # FULL SIGN-OFF
 # Runs outside CI and takes hours. Every level is rebuilt in a fresh clone of
