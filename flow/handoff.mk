@@ -136,10 +136,16 @@ handoff: $(HANDOFF_INPUTS) flow/handoff/made.csv
 # BAD INPUT
 # The pin list must stop on a pin moved off the die edge, the collector on a
 # missing file and on an SDC that sources a file, and neither may leave a
-# folder behind.
+# folder behind. The package build's own checks must stop on an SDC that
+# sources a file or names a missing port, on delays without a reference
+# register, on a feed point off its strap and on a slice the top does not
+# place.
 HANDOFF_PROBE_DIR := build/handoff_probe
+HANDOFF_PROBE_LOAD = env LOAD_DESIGN=dsb_slice LOAD_NETLIST=$(SLICE_DIR)/6_final.v LOAD_SPEF=$(SLICE_DIR)/6_final.spef \
+  LOAD_VIEWS= LOAD_SDC=$(1) $(PNR_RUN) flow/handoff/load_sdc.tcl
 
-handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_func.sdc
+handoff-probe: private THREADS := $(HANDOFF_THREADS)
+handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_func.sdc $(TOP_DIR)/2_floorplan.odb
 	@rm -rf $(HANDOFF_PROBE_DIR) && mkdir -p $(HANDOFF_PROBE_DIR)
 	awk '/^    - tok_data\[5\] /{ hit = 1 } hit && /FIXED/{ sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 200000 120000 )"); hit = 0 } \
 	  { print } /^END PINS/{ exit }' $< > $(HANDOFF_PROBE_DIR)/moved_pin.def
@@ -155,7 +161,28 @@ handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_
 	  dsb_slice_func.sdc=$(HANDOFF_PROBE_DIR)/sources.sdc 2> $(HANDOFF_PROBE_DIR)/sources.log; test $$? -eq 1
 	grep -q 'sources.sdc:[0-9]* reads a file outside the package: source ' $(HANDOFF_PROBE_DIR)/sources.log
 	test ! -e $(HANDOFF_PROBE_DIR)/out -a ! -e $(HANDOFF_PROBE_DIR)/out.new
-	@echo "PASS the pin list stops on a pin off the edge, and the collector on a missing file and on an SDC that sources a file"
+	$(call HANDOFF_PROBE_LOAD,$(HANDOFF_PROBE_DIR)/sources.sdc) > $(HANDOFF_PROBE_DIR)/sources_load.log 2>&1; \
+	  test $$? -ne 0
+	grep -q 'the SDC reads $(SIGNOFF_HOME)/sdc.tcl, a file outside the package' $(HANDOFF_PROBE_DIR)/sources_load.log
+	{ cat $(HANDOFF_WORK)/dsb_slice_func.sdc; echo 'set_input_delay 10 -clock clk [get_ports no_such_port]'; } \
+	  > $(HANDOFF_PROBE_DIR)/no_port.sdc
+	$(call HANDOFF_PROBE_LOAD,$(HANDOFF_PROBE_DIR)/no_port.sdc) > $(HANDOFF_PROBE_DIR)/no_port_load.log 2>&1
+	python3 scripts/check_sdc_load.py $(HANDOFF_PROBE_DIR)/no_port_load.log > $(HANDOFF_PROBE_DIR)/no_port.log; test $$? -eq 1
+	grep -q 'FAIL .*while reading the SDC: .*no_such_port' $(HANDOFF_PROBE_DIR)/no_port.log
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_WORK)/dsb_slice_func.sdc > $(HANDOFF_PROBE_DIR)/unreferenced.sdc
+	python3 scripts/budgets.py $(HANDOFF_PROBE_DIR)/budgets.csv func=$(HANDOFF_PROBE_DIR)/unreferenced.sdc \
+	  2> $(HANDOFF_PROBE_DIR)/budgets.log; test $$? -eq 1
+	grep -q 'has no reference pin, so it counts from the ideal edge' $(HANDOFF_PROBE_DIR)/budgets.log
+	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 3.000, /' $(TOP_DIR)/power_sources.toml > $(HANDOFF_PROBE_DIR)/moved_feed.toml
+	python3 scripts/feed_points.py $(HANDOFF_PROBE_DIR)/moved_feed.toml $(TOP_DIR)/bumps.csv $< \
+	  $(HANDOFF_PROBE_DIR)/feed.csv 2> $(HANDOFF_PROBE_DIR)/feed.log; test $$? -eq 1
+	grep -q 'feed point (3.000, [0-9.]*) lies on no M9 strap' $(HANDOFF_PROBE_DIR)/feed.log
+	python3 scripts/pin_list.py $(SLICE_DIR)/6_final.def $(HANDOFF_PROBE_DIR)/slice_pins.csv --placed-in $< \
+	  --instances u_slice0 u_slice4 2> $(HANDOFF_PROBE_DIR)/placed.log; test $$? -eq 1
+	grep -q 'does not place u_slice4' $(HANDOFF_PROBE_DIR)/placed.log
+	@echo "PASS the pin list stops on a pin off the edge and on a missing placement, the collector on a missing file"
+	@echo "PASS and on an SDC that sources a file, the SDC load on a sourced file and a missing port, the budgets on"
+	@echo "PASS delays without a reference register, and the feed points on a point off its strap"
 
 # FULL SIGN-OFF
 # Runs outside CI and takes hours. Every level is rebuilt in a fresh clone of
