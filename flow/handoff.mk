@@ -83,6 +83,24 @@ $(HANDOFF_WORK)/dsb_top_feed_points.csv: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/6
 	@mkdir -p $(@D)
 	python3 scripts/feed_points.py $(TOP_DIR)/power_sources.toml $(TOP_DIR)/bumps.csv $(TOP_DIR)/6_final.def $@
 
+# SCAN CHAINS
+# Each chain in shift order, traced through the final netlists. The cells'
+# pin directions come from the kit's models.
+HANDOFF_SCAN_MODELS := $(HANDOFF_WORK)/cells.v tb/dsb_tb_icg.sv macros/fakeregfile_128x64.v
+
+$(HANDOFF_WORK)/cells.v: $(SLICE_DIR)/6_final.v $(TOP_DIR)/6_final.v tests/scan/cell_models.py
+	@mkdir -p $(@D)
+	python3 tests/scan/cell_models.py --kit $(KIT_DIR)/verilog/stdcell --skip ICGx1_ASAP7_75t_R --out $@ $(filter %.v,$^) \
+	  > $(HANDOFF_WORK)/cells.log
+
+$(HANDOFF_WORK)/dsb_slice_scan.csv: $(SLICE_DIR)/6_final.v $(HANDOFF_SCAN_MODELS) scripts/scan_order.py tests/scan/chains.py
+	python3 scripts/scan_order.py --netlist $< --top dsb_slice --models $(HANDOFF_SCAN_MODELS) --out $@
+
+$(HANDOFF_WORK)/dsb_top_scan.csv: $(TOP_DIR)/6_final.v $(SLICE_DIR)/6_final.v $(HANDOFF_SCAN_MODELS) scripts/scan_order.py \
+  tests/scan/chains.py
+	python3 scripts/scan_order.py --netlist $< --top dsb_top --block-netlist $(SLICE_DIR)/6_final.v --block dsb_slice \
+	  --models $(HANDOFF_SCAN_MODELS) --out $@
+
 # FLAT TIMING
 # Worst paths into and out of each placement, read with the constraints that
 # flat timing wrote: setup at the slow corner and hold at the fast one.
@@ -113,12 +131,14 @@ HANDOFF_FILES := \
   $(foreach mode,$(HANDOFF_MODES),dsb_slice/dsb_slice_$(mode).sdc=$(HANDOFF_WORK)/dsb_slice_$(mode).sdc) \
   dsb_slice/dsb_slice_pins.csv=$(HANDOFF_WORK)/dsb_slice_pins.csv \
   dsb_slice/dsb_slice_budgets.csv=$(HANDOFF_WORK)/dsb_slice_budgets.csv \
+  dsb_slice/dsb_slice_scan.csv=$(HANDOFF_WORK)/dsb_slice_scan.csv \
   dsb_top/dsb_top.gds=$(TOP_DIR)/6_final.gds dsb_top/dsb_top.lef=$(TOP_ABSTRACT) \
   $(foreach lib,$(TOP_LIBERTY),dsb_top/$(notdir $(lib))=$(lib)) \
   dsb_top/dsb_top.v=$(TOP_DIR)/6_final.v dsb_top/dsb_top.spef=$(TOP_DIR)/6_final.spef \
   $(foreach mode,$(HANDOFF_MODES),dsb_top/dsb_top_$(mode).sdc=$(HANDOFF_WORK)/dsb_top_$(mode).sdc) \
   dsb_top/dsb_top_pins.csv=$(TOP_PIN_LIST) dsb_top/dsb_top_budgets.csv=$(HANDOFF_WORK)/dsb_top_budgets.csv \
   dsb_top/dsb_top_feed_points.csv=$(HANDOFF_WORK)/dsb_top_feed_points.csv \
+  dsb_top/dsb_top_scan.csv=$(HANDOFF_WORK)/dsb_top_scan.csv \
   $(foreach file,$(HANDOFF_FLAT),timing/flat_$(file)=$(FLAT_DIR)/$(file)) \
   $(foreach file,$(HANDOFF_BOUNDARY) $(HANDOFF_WORK)/flat_check.rpt,timing/$(notdir $(file))=$(file)) \
   $(foreach sdc,$(HANDOFF_SDCS),timing/$(notdir $(sdc:.sdc=_reference.rpt))=$(sdc:.sdc=_reference.rpt) \
@@ -128,7 +148,7 @@ HANDOFF_FILES := \
 HANDOFF_INPUTS := $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS) $(TOP_DIR)/6_final.gds $(TOP_ABSTRACT) $(TOP_LIBERTY) \
   $(TOP_PIN_LIST) $(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc_load.rpt $(HANDOFF_WORK)/dsb_slice_budgets.csv \
   $(HANDOFF_WORK)/dsb_top_budgets.csv $(HANDOFF_WORK)/dsb_slice_pins.csv $(HANDOFF_WORK)/dsb_top_feed_points.csv \
-  $(HANDOFF_BOUNDARY) $(HANDOFF_WORK)/flat_check.rpt
+  $(HANDOFF_WORK)/dsb_slice_scan.csv $(HANDOFF_WORK)/dsb_top_scan.csv $(HANDOFF_BOUNDARY) $(HANDOFF_WORK)/flat_check.rpt
 
 handoff: $(HANDOFF_INPUTS) flow/handoff/made.csv
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) --made flow/handoff/made.csv $(HANDOFF_FILES)
@@ -138,14 +158,15 @@ handoff: $(HANDOFF_INPUTS) flow/handoff/made.csv
 # missing file and on an SDC that sources a file, and neither may leave a
 # folder behind. The package build's own checks must stop on an SDC that
 # sources a file or names a missing port, on delays without a reference
-# register, on a feed point off its strap and on a slice the top does not
-# place.
+# register, on a feed point off its strap, on a slice the top does not
+# place and on a cut scan chain.
 HANDOFF_PROBE_DIR := build/handoff_probe
 HANDOFF_PROBE_LOAD = env LOAD_DESIGN=dsb_slice LOAD_NETLIST=$(SLICE_DIR)/6_final.v LOAD_SPEF=$(SLICE_DIR)/6_final.spef \
   LOAD_VIEWS= LOAD_SDC=$(1) $(PNR_RUN) flow/handoff/load_sdc.tcl
 
 handoff-probe: private THREADS := $(HANDOFF_THREADS)
-handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_func.sdc $(TOP_DIR)/2_floorplan.odb
+handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_func.sdc $(TOP_DIR)/2_floorplan.odb \
+  $(HANDOFF_SCAN_MODELS)
 	@rm -rf $(HANDOFF_PROBE_DIR) && mkdir -p $(HANDOFF_PROBE_DIR)
 	awk '/^    - tok_data\[5\] /{ hit = 1 } hit && /FIXED/{ sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 200000 120000 )"); hit = 0 } \
 	  { print } /^END PINS/{ exit }' $< > $(HANDOFF_PROBE_DIR)/moved_pin.def
@@ -180,9 +201,14 @@ handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_
 	python3 scripts/pin_list.py $(SLICE_DIR)/6_final.def $(HANDOFF_PROBE_DIR)/slice_pins.csv --placed-in $< \
 	  --instances u_slice0 u_slice4 2> $(HANDOFF_PROBE_DIR)/placed.log; test $$? -eq 1
 	grep -q 'does not place u_slice4' $(HANDOFF_PROBE_DIR)/placed.log
+	sed '0,/\.SI([^)]*)/s//.SI(probe_cut)/' $(SLICE_DIR)/6_final.v > $(HANDOFF_PROBE_DIR)/cut_chain.v
+	python3 scripts/scan_order.py --netlist $(HANDOFF_PROBE_DIR)/cut_chain.v --top dsb_slice \
+	  --models $(HANDOFF_SCAN_MODELS) --out $(HANDOFF_PROBE_DIR)/scan.csv 2> $(HANDOFF_PROBE_DIR)/scan.log; test $$? -eq 1
+	grep -q 'net probe_cut is undriven' $(HANDOFF_PROBE_DIR)/scan.log
 	@echo "PASS the pin list stops on a pin off the edge and on a missing placement, the collector on a missing file"
 	@echo "PASS and on an SDC that sources a file, the SDC load on a sourced file and a missing port, the budgets on"
-	@echo "PASS delays without a reference register, and the feed points on a point off its strap"
+	@echo "PASS delays without a reference register, the feed points on a point off its strap, and the scan order on a"
+	@echo "PASS cut chain"
 
 # FULL SIGN-OFF
 # Runs outside CI and takes hours. Every level is rebuilt in a fresh clone of
