@@ -1,154 +1,234 @@
 Integration notes
 =================
 
-Dornie-DSB is delivered as one hard block, ``dsb_top``, with its four slices
-inside. It has one clock and no asynchronous input. The outline is a 2:1
-rectangle of 483.300 x 241.650 um (r04), derived in the Plan. The ports and
-their formats are given in the Interface note (section Top-level ports), and
-the floorplan, clocking and budgets behind them in the Plan.
+Dornie-DSB is delivered as one hard block, ``dsb_top``, with four placements
+of one hardened slice, ``dsb_slice``, inside it. It has one clock and no
+asynchronous input. The outline is a 2:1 rectangle of 483.300 x 241.650 um,
+derived in the Plan. The ports and their formats are the Interface note's
+(section Top-level ports), and the floorplan, clocking and budgets behind them
+are in the Plan.
 
-Both levels are routed to GDS, and the hand-off files below are built from
-the routed top. The block is not signed off yet (open items in
-``signoff/pending``). Pin positions and the bump map below come from the
-placed top of commit 458397a. The power figures are the Plan's estimates.
+Figures below come from the layout of r10 (commit a8bd939), whose whole
+sign-off passed at both levels. The layout will be rebuilt with new slice
+budgets, so each figure names its run.
 
-Hand-off
---------
+Hand-off package
+----------------
 
-``make handoff`` collects what chip integration needs into
-``build/handoff/``. Every file comes from the final stage of its level, after
-routing and extraction, and make rebuilds any stage whose inputs have
-changed. ``manifest.csv`` gives each file's size, SHA-256, source and the
-commit it was built from, and notes whether tracked files differed from that
-commit.
+``make handoff`` builds the package into ``build/handoff/`` from the routed
+databases of the commit, and ``manifest.csv`` gives each file's size, SHA-256,
+source, how it was made and the commit, with a note when the tree differed
+from that commit. The folder is replaced only when every file is in it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - file
      - contents
-   * - ``dsb_top.gds``
-     - the routed top merged with the slice's GDS in its four placements and
-       the kit's cells, with the register-file macros as empty cells
-   * - ``dsb_top.lef``
-     - abstract of the routed top (``write_abstract_lef``), with the signal
-       pins on the die edges, the supply pins on the M7 to M9 straps and
-       every routing layer obstructed. The supply pins also hold the ends of
-       the M1, M2 and M6 rails where these meet the die edge.
-   * - ``dsb_top_ss.lib``, ``dsb_top_tt.lib``, ``dsb_top_ff.lib``
-     - timing views at the slow, typical and fast corners
-   * - ``dsb_top.v``
-     - the top's final netlist, with ``dsb_slice`` as a block, scan chains
-       stitched and no fill, tap or decap cells
-   * - ``dsb_slice.v``
-     - the slice's final netlist, for all four placements
-   * - ``dsb_top.spef``, ``dsb_slice.spef``
-     - parasitics of each level, one file for every corner because the kit
-       has one set of RC rules
-   * - ``dsb_top.sdc``
-     - ``constraints/dsb_top.sdc``, in ``func`` unless ``SIGNOFF_MODE`` is
-       ``shift``
-   * - ``dsb_top_pins.csv``
-     - every signal pin with its direction, the width (along the edge) and
-       length of its shape, its edge, layer and centre, in microns from the
-       die's lower left corner
-   * - ``manifest.csv``
-     - size, SHA-256, source and commit of each file above
+   * - ``dsb_slice/dsb_slice.gds``, ``dsb_top/dsb_top.gds``
+     - routed layout merged with the kit's cells, the top's with the slice in
+       its four placements; the register-file macros are empty cells
+   * - ``dsb_slice.lef``, ``dsb_top.lef``
+     - abstracts, with signal pins on the edges and every routing layer
+       obstructed; the top's supply pins are on the M7 to M9 straps
+   * - ``*_ss.lib``, ``*_tt.lib``, ``*_ff.lib``
+     - timing views of each level, one corner a session, with the clock
+       propagated, no input driver and ``scan_en`` free
+   * - ``dsb_slice.v``, ``dsb_top.v``
+     - final netlists with scan stitched and no fill, tap or decap cells; the
+       top instantiates ``dsb_slice`` as a block
+   * - ``dsb_slice.spef``, ``dsb_top.spef``
+     - extraction of each level, one file for every corner because the kit has
+       one set of RC rules
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - each level's constraints in each mode, standalone (below)
+   * - ``dsb_slice_pins.csv``, ``dsb_top_pins.csv``
+     - signal pins in order along each edge, with direction, layer, size,
+       offset and centre; the slice's also give where each pin lands in each
+       placement
+   * - ``dsb_slice_budgets.csv``, ``dsb_top_budgets.csv``
+     - port delays, loads and drivers by port group and mode, read from the
+       SDCs
+   * - ``dsb_top_feed_points.csv``
+     - the supply feed points under each bump
+   * - ``dsb_slice_scan.csv``, ``dsb_top_scan.csv``
+     - every scan chain in shift order
+   * - ``timing/``
+     - flat timing of both levels, worst paths across each slice boundary,
+       the flat timing check, and the SDCs' reference registers and load logs
 
-The timing views are written by ``flow/top/views.tcl`` in OpenROAD, which also
-writes the slice's (see ``tools/README.rst``). Each view comes from a session
-with only its corner loaded, reading the final DEF and SPEF and the slice's
-view of the same corner. With several corners loaded, the fast view would get
-the slow corner's clock-to-output and hide hold misses in the chip. The SDC
-is read as a timing view (``TIMING_VIEW``). The clock is propagated, and the
-arcs hold the block's insertion. The input driver is left out, because the
-chip's own driver will be added at integration. ``scan_en`` is left free, and
-the views hold the shift arcs as well. Note that ``scan_en`` then needs about 2.3 ns of setup
-at the slow corner, more than the functional period, because it is a
-constant of ``func`` and switches only in shift.
+The timing views are written by OpenROAD's ``write_timing_model`` from the
+final DEF and SPEF (``tools/README.rst`` gives the reason). The top's view of
+each corner reads the slice's view of the same corner. Because ``scan_en`` is
+left free, the views hold the shift arcs too, and ``scan_en`` then shows about
+2.3 ns of setup at SS. It is a constant of ``func`` and switches only in
+``shift``.
 
-The SDC sources the sign-off helper ``sdc.tcl`` for ``at_mean_arrival``,
-which gives the port delays a reference pin at the mean clock arrival.
-Integration must supply that helper or an equivalent.
+Constraints
+~~~~~~~~~~~
 
-The pin list is written from the final DEF by ``scripts/pin_list.py``, and
-the supply pins are given in the LEF only. ``scripts/handoff.py`` copies the
-files and writes the manifest. Both stop with an error on a missing or
-unreadable input, and the folder is replaced only when every file is in it.
-``make handoff-probe`` shows the pin list stopping on a pin moved off the
-die edge and the collector on a missing file.
+The committed SDCs source the sign-off installation's helper to place each
+port delay against the mean clock arrival, which integration does not have.
+For the package, each SDC is read in its mode on the level's final netlist and
+SPEF, with the tree built and the three corners loaded, and written back with
+``write_sdc`` (``flow/handoff/sdc.tcl``). Every port delay is then a number
+with a ``-reference_pin``, the clock pin of the register that lies nearest the
+mean arrival at every corner. The clock is propagated, so the reference moves
+with the layout's own tree at each corner. ``timing/*_reference.rpt`` gives the
+register and its offset from the mean, at most 0.4 ps in r10's layout. The
+driving cell is written without its library, so that each corner finds
+``BUFx4_ASAP7_75t_R`` in its own.
 
-Full sign-off
--------------
+Two checks keep the SDCs standalone. The collector (``scripts/handoff.py``)
+stops on any line of a package SDC that is not a plain SDC command, and names a
+line that reads a file. Each SDC is also read alone in a session with the
+package's netlist, SPEF and views at SS, where ``source`` is barred
+(``flow/handoff/load_sdc.tcl``), and ``timing/sdc_load.rpt`` fails on any
+warning while reading, any finding of ``check_setup`` or a clock left ideal.
+``make handoff-probe`` shows both stopping on an SDC that still sources the
+helper.
 
-``make signoff`` runs outside CI and takes hours. It clones the current
-commit into a folder beside the working tree (its name with ``-signoff``
-appended), where neither local changes nor earlier builds take part, and runs
-these steps in order, going on after a failure:
+Which views rest on the macro model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* both levels' layout from nothing to GDS, and the top's feed points
-* ``floorplan-check``, ``scan-sim-slice``, ``scan-sim-top``,
-  ``xprop-slice``, ``xprop-top``, ``drop-check``, and ``flat-timing``
-  with ``flat-check``
-* ``signoff run`` on ``signoff/dsb_slice.toml`` and then on
-  ``signoff/dsb_top.toml``, each into its own folder under
-  ``build/signoff/``
+The register-file macro ``fakeregfile_128x64`` has a typical view only. The
+flow reads it at every corner (``flow/kit.tcl``), and both SDCs derate its cells
+by 10% early and late on top of the 5% that every cell and net takes. These rest
+on it:
 
-The slice is signed off first because the top's check of its levels reads the
-slice's verdict.
+* flat timing and the boundary reports, whose worst setup path into every
+  placement starts at a bank's ``rdata_out``
+* the slice's response budget (``look_rsp_valid``, ``look_rsp_flags``), whose
+  outside share starts at the bank's output
+* each level's own timing inside, which holds the sixteen banks at the top and
+  four backlog macros in each slice
 
-A sign-off step passes only on the verdict SIGNOFF PASS, since OPEN and
-PARTIAL also end with exit 0. The run ends non-zero unless every step passed.
-Each step's log is in ``build/release/logs/`` and the summary in
-``build/release/summary.log``. The clone stands beside the working tree, not
-inside it, so that sign-off's lock check compares it with the same locked
-limits.
+The Liberty views of both levels do not. In a one-off timing session on each
+level's ``func`` SDC at SS (r10's layout), no timed path ran from a port to a
+macro pin or from a macro to a port. The GDS holds the macros as empty cells, so the macro layout
+must be merged at integration.
+
+Placements and pin order
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - corner
+     - origin (um)
+     - orientation
+   * - ``u_slice0``
+     - north-west
+     - 0, 130.752
+     - R0 (DEF ``N``)
+   * - ``u_slice1``
+     - north-east
+     - 296.664, 130.752
+     - MY (DEF ``FN``)
+   * - ``u_slice2``
+     - south-west
+     - 0, 8.064
+     - R0 (DEF ``N``)
+   * - ``u_slice3``
+     - south-east
+     - 296.664, 8.064
+     - MY (DEF ``FN``)
+
+The slice is 186.624 x 110.700 um. Its issue ports (258 pins on M5) lie on
+its south edge and every other port (332 pins on M4 and M6, ``clk`` among
+them) on its east edge around mid-height. ``dsb_slice_pins.csv`` lists them in
+order along each edge, with each pin's offset from the slice's lower left
+corner and its centre and edge in each of the four placements.
+
+One master serves all four placements because mirroring about the vertical
+axis turns the east edge of the eastern slices toward the centre column and
+keeps every pin at its height. The four inner edges therefore face the column,
+with their pins symmetric about its centre line (x = 241.644 um) and about the
+line midway between the northern and southern slices, and every issue edge
+faces south. Mirroring reverses the bit order of the issue pins along the edge,
+so the die's issue pins, each straight under the slice pin that drives it, run
+the opposite way under ``u_slice1`` and ``u_slice3``. The Plan (Partition
+budgets) gives why each budget holds in all four placements.
+
+Flat timing read the worst path across each boundary in every placement
+(``timing/boundary_*.rpt``, r10 layout). The worst setup into each slice is a
+lookup response from a bank, and the worst hold a scan input.
+
+.. list-table:: Worst slack across each slice boundary, ``func`` (ps)
+   :header-rows: 1
+
+   * - instance
+     - setup in, SS
+     - setup out, SS
+     - hold in, FF
+     - hold out, FF
+   * - ``u_slice0``
+     - 27.0
+     - 81.9
+     - 85.6
+     - 57.9
+   * - ``u_slice1``
+     - 21.4
+     - 81.4
+     - 29.6
+     - 67.0
+   * - ``u_slice2``
+     - 25.4
+     - 78.1
+     - 82.0
+     - 49.7
+   * - ``u_slice3``
+     - 27.5
+     - 105.2
+     - 81.4
+     - 45.4
 
 Clock
 -----
 
-``clk`` enters on the west edge in the south strip, on M6 (y = 4.048 um).
-The insertion from that pin to every register and macro clock pin of both
-levels is planned at about 600 ps, and must stay within 650 ps with a skew of
-at most 120 ps at every corner. The Liberty views carry the insertion of each
-corner.
+``clk`` enters on the west edge in the south strip, on M6 (y = 4.048 um). One
+trunk runs to the centre column and branches to the four slice clock pins,
+which lie at equal distance, and to the top's registers and banks. The
+specification allows at most 650 ps of insertion from that pin to any register
+or macro clock pin of either level, with at most 120 ps of skew, and the
+neighbours are clocked on that understanding.
 
-The block's port budgets count from the mean clock arrival at its port
-registers. The neighbours (the tile routers, the command processor and the
-consumer queues) must therefore be clocked to match that arrival, which means
-matching the block's insertion on the chip's clock spine.
+.. list-table:: Clock at the ``clk`` pin, flat timing of both levels (r10)
+   :header-rows: 1
 
-In ``shift`` the same pin carries the 5 ns scan clock.
+   * - corner
+     - insertion, latest
+     - skew over both levels
+     - mean arrival at the top's registers
+   * - SS
+     - 581.5 ps
+     - 71.6 ps
+     - 515.8 ps
+   * - TT
+     - 442.1 ps
+     - 63.2 ps
+     - 391.7 ps
+   * - FF
+     - 363.9 ps
+     - 61.1 ps
+     - 320.6 ps
 
-Reset
------
+Insertion is the latest late arrival at any clock pin, macros included. Skew
+is the spread of the registers' arrivals midway between early and late. The
+die's port budgets count from the mean arrival at the top's registers, so the
+tile routers, the command processor and the consumer queues must be clocked to
+match it on the chip's clock spine. In ``shift`` the same pin carries the 5 ns
+scan clock.
 
-``rst_n`` is synchronous and active low, and it must come from a register on
-``clk``. If ``rst_n`` is low in cycle ``t``:
+Port budgets
+------------
 
-* No transfer takes place in cycle ``t``, whatever ``tok_ready`` and
-  ``cmd_ready`` show, because a transfer needs ``rst_n`` high.
-* ``tok_ready`` and ``cmd_ready`` are low from cycle ``t+1``, so no transfer
-  is accepted that the reset will erase.
-* Every other register of both levels is reset at the end of cycle ``t+4``.
-* The flag store is then swept in 128 cycles. Both ready outputs rise between
-  cycles ``t+133`` and ``t+140``, where ``t`` is the last cycle with ``rst_n``
-  low.
-
-A one-cycle pulse is a full reset. The reset erases every flag, which returns
-to generation 0, and every descriptor held in the block, and it frees every
-place and enables every queue. A reset of this block alone therefore needs the
-producers to restart their generation counts at 0 and the command processor to
-resend what it had sent, or the neighbours must be reset together with the
-block.
-
-Port timing budgets
--------------------
-
-The die budgets are the specification's. Every input is timed as driven by
-``BUFx4_ASAP7_75t_R`` and every output into 4 fF, with 30 ps setup and 8 ps
-hold uncertainty. Minimum delays are 0.
+The die budgets are the specification's, and ``dsb_top_budgets.csv`` gives
+them as the package's SDCs set them. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output sees 4 fF, with 30 ps of setup and 8 ps
+of hold uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -179,26 +259,92 @@ hold uncertainty. Minimum delays are 0.
      - 2.0 ns
      - ``shift``
 
-``scan_en`` must be held low in ``func``, where it is a constant of the mode.
+Minimum delays are 0. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift`` by case analysis.
 
-Command link and ``cmd_full``
------------------------------
+The slice's budgets are the outside shares of its ports, derived from flat
+timing of the routed top in the Plan (section Partition budgets), which holds
+the table and its reasons. ``dsb_slice_budgets.csv`` gives them as
+``constraints/dsb_slice.sdc`` sets them in each mode, read by
+``scripts/budgets.py`` from the written SDCs. A negative minimum on an output
+(``look_req_*`` -50 ps, ``crd_return`` -30 ps) is a hold requirement past the
+edge. The issue ports carry 30 fF, the other outputs 4 fF.
 
-Each queue has ``WINDOW_DEPTH + 32`` places, 45 at the built depth of 13. A
-place is taken when the link transfers a descriptor for the queue and freed
-when the queue issues. ``cmd_full[q]`` is high in cycle ``t+2`` exactly when at
-most two places of queue ``q`` are free, counting every descriptor for ``q``
-transferred up to cycle ``t`` and every issue of ``q`` up to cycle ``t``.
-The block counts a transfer from its link buffer's register and an issue from
-the slice's registered credit return, so the flag is two cycles behind both.
+Flat timing measures what the top takes of each share in every placement
+(``timing/flat_*_ports.rpt``) and ``timing/flat_check.rpt`` holds it to the
+budgets. In r10 the top takes more than the share on the lookup responses, on
+``rst_n`` of ``u_slice1`` and on the issue data of the southern slices, while
+every path across the boundary meets in flat timing. These stand open as
+``dsb_flat_budget`` in ``signoff/pending``, with their figures.
 
-The command processor must not transfer a descriptor for queue ``q`` in a cycle
-if ``cmd_full[q]`` was high in the cycle before. The threshold of two covers the
-two transfers that can follow before the flag is seen, so every place can be
-used. While the rule is kept, every descriptor finds a place and ``cmd_ready``
-stays high from the end of the reset sweep on. A descriptor sent against the
-rule to a queue with no free place is still transferred and holds the link
-until its queue issues (Interface, section Places and ``cmd_full``).
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``, with pins on M9 over the top's M8
+and M9 mesh. The static drop may be 3% of the supply on each rail, 2.5% in the
+top and 0.5% in the slices.
+
+Feed points
+~~~~~~~~~~~
+
+Each rail has 180 bumps of 16 um, one in every cell of a lattice over three
+regions, the western slices, the centre column and the eastern slices. The
+``VDD`` bump sits a quarter of a cell from the cell's lower left corner on both
+axes and the ``VSS`` bump three quarters, so the rails are offset by half a
+cell. Under each bump, every M9 strap of its rail whose centre lies within 8 um
+of the bump centre takes feed points at the bump's height and 4 um and 8 um
+above and below it.
+
+The top's grid writes these points, and sign-off's power sources for the top
+(``signoff/dsb_top.sources.toml``) are the same list, which CI holds to the
+layout. ``dsb_top_feed_points.csv`` gives each point with its bump, and the
+package build stops unless every point lies on an M9 strap of its own net in
+the routed DEF and under a bump of that net. In r10 each rail has 1,274
+points.
+
+Drop at each level
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off's static drop (r10)
+   :header-rows: 1
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+   * - slice, fed over its M6 pins
+     - 0.5%
+     - 0.333%
+     - 0.348%
+   * - top, at its feed points
+     - 2.5%
+     - 2.036%
+     - 2.224%
+   * - both
+     - 3%
+     - 2.369%
+     - 2.572%
+
+The top's drop is worst at the slices' centres. ``runs/signoff.csv`` holds no
+drop figure, so these are from the record of r10. The project's own drop check
+reads the slice at 0.890% on ``VDD``, over its share, because its vectorless
+activity toggles the issue outputs into their 30 fF (Plan, Power, and
+``signoff/pending``).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it must come from a register on
+``clk``. At power-up it must be low for at least five cycles, because the
+reset pipeline's own flip-flops have no reset. After reset the flag store is
+swept, and ``tok_ready`` and ``cmd_ready`` rise together between 133 and 140
+cycles after the last cycle with ``rst_n`` low. The Interface (section Reset)
+gives the sequence cycle by cycle.
+
+A reset of this block alone erases every flag and every descriptor that it
+holds. The producers must then restart their generation counts at 0 and the
+command processor must resend what it had sent, or the neighbours are reset
+together with the block.
 
 Usage rules
 -----------
@@ -206,30 +352,53 @@ Usage rules
 The block relies on its neighbours for these rules. The Interface note states
 each once, with its exact cycle terms and what happens when one is broken.
 
-* The command processor keeps the ``cmd_full`` rule (Interface, Places and
+* The command processor does not transfer a descriptor for a queue whose
+  ``cmd_full`` bit was high in the cycle before (Interface, Places and
   ``cmd_full``).
 * Producers and the command processor keep the four generation rules
-  (Interface, Generations): no next generation while the current one is
-  awaited, one port per flag or the earlier generation recorded first, no
-  descriptor before its previous generation is recorded or after its next one
-  may have been posted, and one generation of a flag held at a time.
+  (Interface, Generations).
 * Every consumer queue takes a descriptor in every cycle in which its
   ``iss_valid`` bit is high, because the issue ports have no ready.
-* At power-up ``rst_n`` is low for at least five cycles (Interface, Reset).
 
 Test
 ----
 
-The block has 18 scan chains, four per slice and two of the top's own, at the
-indices given in the Plan (section Scan). Shift runs at 5 ns with ``scan_en``
-high, and the clock gates take ``scan_en`` as their test enable.
+The design has full mux-D scan with 18 chains. Top-level ``scan_in[4s+c]`` and
+``scan_out[4s+c]`` carry chain ``c`` of slice ``s``, and indices 16 and 17 the
+top's own two chains. Shift runs at 5 ns with ``scan_en`` high, and the clock
+gates take ``scan_en`` as their test enable.
+
+.. list-table:: Scan chains (r10 netlists)
+   :header-rows: 1
+
+   * - chains
+     - flip-flops each
+     - ``scan_out`` against ``scan_in``
+   * - ``4s``, ``4s+1``, ``4s+2``
+     - 4,264
+     - not inverted
+   * - ``4s+3``
+     - 4,265
+     - inverted
+   * - 16
+     - 1,548
+     - not inverted
+   * - 17
+     - 1,549
+     - inverted
+
+``dsb_top_scan.csv`` lists every chain in shift order, position 0 being the
+first flip-flop after ``scan_in``, with whether each flip-flop's state holds
+the bit shifted in or its inverse. ``dsb_slice_scan.csv`` does the same for
+the slice alone. The order is traced through the final netlists by
+``scripts/scan_order.py``.
 
 Pin map
 -------
 
-The 1,777 signal pins lie on the north, west and south edges, and the east edge
-has none. Coordinates are the pin centres in microns from the die's lower left
-corner, from the placed top of r04.
+The 1,777 signal pins lie on the north, west and south edges, and the east
+edge has none. ``dsb_top_pins.csv`` gives every pin. Coordinates here are pin
+centres in microns from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -288,81 +457,50 @@ corner, from the placed top of r04.
      - 21
      - x 239.628 to 243.468
 
-Each issue pin lies straight under the slice pin that drives it, including the
-kind bit and issue port bit that the top drives from constants, so the bit
-order of issue ports 2, 3, 6 and 7 runs the opposite way along the edge to
-that of ports 0, 1, 4 and 5. ``rst_n`` sits with the command link because it
-gates the link's buffer in the same cycle.
+``rst_n`` sits with the command link because it gates the link's buffer in the
+same cycle.
 
-Power pins
-----------
+Full sign-off
+-------------
 
-The supply nets are ``VDD`` and ``VSS``, with pins on M9 over the top's M8 and
-M9 mesh. The static drop may be 3% of the supply on each rail, 2.5% in the top
-and 0.5% in the slices. Each of the 32 macros is taken at 2.5 mW at full rate,
-80 mW in all. The block's total power is not estimated yet, because it needs
-the bench's workload activity.
+``make signoff`` runs outside CI and takes hours. It clones the current
+commit into a folder beside the working tree, where neither local changes nor
+earlier builds take part, and runs both levels' layout from nothing to GDS, the
+project's own checks, and ``signoff run`` on the slice and then on the top,
+because the top's check of its levels reads the slice's verdict. A step passes
+only on the verdict SIGNOFF PASS, since OPEN and PARTIAL also end with exit 0.
+Each step's log is in ``build/release/logs/`` and the summary in
+``build/release/summary.log``.
 
-power.sources
-~~~~~~~~~~~~~
+Not checked, and open
+---------------------
 
-The bump map is given as the power sources of the top's sign-off
-configuration, one list of feed points on M9 for each rail. The top's grid
-writes it (``power_sources.toml`` beside the floorplan database) in this
-form::
-
-    sources.VDD = [["M9", 10.800, 4.082], ["M9", 10.800, 8.082], ...]
-    sources.VSS = [["M9", 37.800, 28.248], ...]
-
-Each rail has 180 bumps of 16 um. The die is divided into three regions, and
-each region into a lattice of cells with one bump of each rail per cell. The
-``VDD`` bump sits a quarter of a cell from the cell's lower left corner on both
-axes, and the ``VSS`` bump three quarters, so the two rails are offset by half
-a cell.
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - x (um)
-     - cells
-     - cell (um)
-     - bumps per rail
-   * - western slices
-     - 0 to 186.624
-     - 7 x 10
-     - 26.661 x 24.165
-     - 70
-   * - centre column
-     - 186.624 to 296.664
-     - 4 x 10
-     - 27.510 x 24.165
-     - 40
-   * - eastern slices
-     - 296.664 to 483.300
-     - 7 x 10
-     - 26.662 x 24.165
-     - 70
-
-The M9 straps are 2 um wide, one of each rail every 10.8 um, with the ``VDD``
-straps centred on multiples of 10.8 um and the ``VSS`` straps 5.4 um east of
-them. Under each bump, every strap of its rail whose centre lies within 8 um
-of the bump centre takes feed points at the bump's height and 4 um and 8 um
-above and below it, where the strap exists. This gives 1,274 feed points on each
-rail at commit e8f2ef8. With 50 um cells over the slices, sign-off read
-2.93% of drop at the slices' centres, against the top's 2.5% (r09).
-
-``make top-sources`` writes these feed points into
-``signoff/dsb_top.sources.toml``, which the top's sign-off configuration
-includes, and CI fails when the committed file differs from the one the
-layout gives.
-
-Not yet done
-------------
-
-* the block's total power from the bench's workload activity at the top
-* a whole sign-off run of the top with the slices' recorded verdicts (see
-  ``runs/signoff.csv`` and the README's status)
-* the slices' port budgets are exceeded by the top on some inputs, though
-  flat timing meets every path across the boundary (``dsb_flat_budget`` in
-  ``signoff/pending``)
+* drc was drawn on sampled windows only, 245 of 1,225 at the top and 46 of 228
+  in each of four draws at the slice, with no marker (r10).
+* lvs compares connectivity without devices, because the kit has no LVS deck
+  (r10).
+* Sign-off times the top with the slices as their Liberty views. Flat timing
+  across both levels runs in CI and in ``make handoff``, outside sign-off.
+* The slices' budgets are exceeded by the top on three port groups
+  (``dsb_flat_budget``), and the own drop check reads the slice over its share
+  (``dsb_slice_ir_drop_VDD`` and ``_VSS``), all in ``signoff/pending``.
+* Timers differ on port delays with a reference pin. In a one-off session
+  outside the flow, on the top's ``func`` SDC read alone at SS on r10's
+  layout, the path from ``u_slice1`` to ``iss_data[424]`` arrives
+  at 925.3 ps in both the router's timer and OpenSTA 3.1.0. The router's timer
+  takes the reference register's early clock arrival (481.3 ps) with 26.3 ps
+  of reconvergence credit and reads +11.3 ps, OpenSTA its late arrival
+  (550.4 ps) with none and reads +54.2 ps. The package's load check uses the
+  router's timer.
+* In OpenSTA 3.1.0 (one-off sessions on r10's layout) the ``shift`` SDCs
+  leave many endpoints unconstrained,
+  because registers behind clock gates see no rising clock with ``scan_en``
+  held at 1. The slice has 13,184 such endpoints with the committed SDC and
+  13,437 with the package's, the top 2,648 and 3,275. At the slice the extra
+  ones are port registers whose delays count from the package's reference
+  register, which OpenSTA sees unclocked in ``shift``. The router's timer reads
+  both clean, and ``func`` reads clean in both.
+* The scan order is traced from the netlists and was not shifted through the
+  package in simulation. CI's scan shift bench covers the same netlists.
+* The block's total power from the bench's workload activity at the top is not
+  estimated.

@@ -485,7 +485,7 @@ straps down to the slices' M6 power pins and to its own lower grid. It is fed
 at the bump map that the top's grid writes, 80 bumps of 16 um on each rail:
 40 over the centre column on a lattice of about 27.5 x 24.2 um and 40 over the
 slices on one of about 46.7 x 48.3 um. The Integration notes (section
-power.sources) give the feed points.
+Feed points) give the feed points.
 
 The static drop may be 3% of the supply on each rail. The slice's cells are fed
 through the top's mesh and then the slice's own grid, so the two drops add, and

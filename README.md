@@ -104,10 +104,13 @@ comparison), `make model` (protocol models, outside CI), `make test-depth`,
 `make slice-final-image` (the routed slice's picture). Build output goes to
 `build/`.
 
-`make handoff` collects the routed top's GDS, abstract, Liberty views of the
-three corners, both levels' netlists and SPEF, the SDC and a pin list into
-`build/handoff/`, with a manifest of checksums and the commit
-([doc/integration.rst](doc/integration.rst), section Hand-off). `make signoff`
+`make handoff` builds the package for integration into `build/handoff/` from
+the routed databases: each level's GDS, abstract, Liberty views of the three
+corners, netlist, SPEF, standalone SDCs of both modes, pin order, budgets and
+scan chains, the top's feed points, and the flat timing reports, with a
+manifest of checksums, how each file was made and the commit
+([doc/integration.rst](doc/integration.rst), section Hand-off package).
+`make handoff-probe` shows its checks stopping on bad inputs. `make signoff`
 rebuilds both levels in a fresh clone of the commit, beside the working tree, runs `signoff run` at
 each level and the project's own checks, and ends non-zero unless every step
 passed. It takes hours and runs outside CI.
