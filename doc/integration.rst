@@ -30,8 +30,8 @@ from that commit. The folder is replaced only when every file is in it.
      - routed layout merged with the kit's cells, the top's with the slice in
        its four placements; the register-file macros are empty cells
    * - ``dsb_slice.lef``, ``dsb_top.lef``
-     - abstracts, with signal pins on the edges and every routing layer
-       obstructed; the top's supply pins are on the M7 to M9 straps
+     - abstracts, with signal pins on the edges and the occupied routing
+       layers obstructed; the top's supply pins are on the M7 to M9 straps
    * - ``*_ss.lib``, ``*_tt.lib``, ``*_ff.lib``
      - timing views of each level, one corner a session, with the clock
        propagated, no input driver and ``scan_en`` free
