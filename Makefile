@@ -92,12 +92,18 @@ $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.def &: $(SLICE_DIR)/place.key
 	$(call logged,env $(SLICE_ENV) $(PNR_RUN) flow/slice/place.tcl,$(SLICE_DIR)/logs/3_place.log)
 
 $(SLICE_DIR)/views.key: FORCE $(SLICE_DIR)/6_final.odb
-	$(call write_key,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.spef $(KIT_FILES) $(SLICE_SETTINGS) flow/slice/views.tcl constraints/dsb_slice.sdc,$(VIEW) $(THREADS))
+	$(call write_key,$(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.spef $(KIT_FILES) $(SLICE_SETTINGS) flow/slice/views.tcl scripts/budget_view.py constraints/dsb_slice.sdc,$(VIEW) $(THREADS) $(VIEW_BUDGET_MARGIN))
 
 # Each corner's view is written in a session of its own, from the routed
-# slice and its extraction.
+# slice and its extraction. The slow view's inputs then carry their budgets,
+# less a margin: with none, the top used up to 678.9 ps of the responses'
+# 680 ps in flat timing, 8 ps more than its own view-based timing showed.
+VIEW_BUDGET_MARGIN := 20
+
 $(SLICE_VIEWS) &: $(SLICE_DIR)/views.key
 	$(call logged,env $(SLICE_ENV) VIEW_CORNER=slow $(VIEW_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_slow.log)
+	python3 scripts/budget_view.py --margin $(VIEW_BUDGET_MARGIN) $(SLICE_DIR)/dsb_slice_ss_model.lib \
+	  $(SLICE_DIR)/dsb_slice_ss_input_slack.csv $(SLICE_DIR)/dsb_slice_ss.lib
 	$(call logged,env $(SLICE_ENV) VIEW_CORNER=typical $(VIEW_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_typical.log)
 	$(call logged,env $(SLICE_ENV) VIEW_CORNER=fast $(VIEW_RUN) flow/slice/views.tcl,$(SLICE_DIR)/logs/views_fast.log)
 

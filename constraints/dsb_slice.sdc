@@ -96,21 +96,29 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -min 0 [get_ports {look_req_ready[*]}]
 
   # Lookup responses leave the flag bank's output register and cross the top's
-  # response crossbar, so they get the longest outside share.
+  # response crossbar, so they get the longest outside share. The crossbar
+  # also holds them at least 57 ps at the fast corner in every placement, so
+  # 40 ps of that is given to the slice as hold, and the response registers
+  # need no hold buffers.
   set response_inputs [get_ports {look_rsp_valid[*] look_rsp_flags[*]}]
-  set_input_delay {*}$outside -max 600 $response_inputs
-  set_input_delay {*}$outside -min 0 $response_inputs
+  set_input_delay {*}$outside -max 680 $response_inputs
+  set_input_delay {*}$outside -min 40 $response_inputs
 
   # Issue ports run from the slice register to the die pins, which carry 450 ps
-  # of their own, through about 100 ps of top wiring.
+  # of their own, through about 100 ps of top wiring and the top's hold
+  # buffers.
   set issue_outputs [get_ports {iss_valid[*] iss_data[*]}]
-  set_output_delay {*}$outside -max 550 $issue_outputs
+  set_output_delay {*}$outside -max 580 $issue_outputs
   set_output_delay {*}$outside -min 0 $issue_outputs
 
   # Reset and slice number
+  # The top's last reset stage stands between the four slices, so rst_n
+  # arrives at least 117 ps after the clock at the fast corner, and 50 ps of
+  # that is given to the slice as hold.
   set other_inputs [get_ports {rst_n slice_id[*]}]
   set_input_delay {*}$outside -max 500 $other_inputs
-  set_input_delay {*}$outside -min 0 $other_inputs
+  set_input_delay {*}$outside -min 0 [get_ports {slice_id[*]}]
+  set_input_delay {*}$outside -min 50 [get_ports rst_n]
 
   # Test ports pass through the top to the die pins, with 360 ps there and
   # up to 210 ps of wire.

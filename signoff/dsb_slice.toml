@@ -21,7 +21,7 @@ sdc = ["constraints/dsb_slice.sdc"]
 [[timing.port]]
 name = "look_rsp_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.04, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -56,7 +56,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.05, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -93,7 +93,7 @@ load_ff = 30.0
 [[timing.port]]
 name = "iss_*"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30.0
 

@@ -3,14 +3,14 @@
 # SDC sets them. The first entry that matches a port and its direction binds.
 set port_shares {
   func {
-    {look_rsp_* input 600 0}
+    {look_rsp_* input 680 40}
     {lane_* input 600 0}
     {cmd_* input 600 0}
     {look_req_* output 500 -50}
     {crd_return* output 450 -30}
-    {rst_n input 500 0}
+    {rst_n input 500 50}
     {slice_id* input 500 0}
-    {iss_* output 550 0}
+    {iss_* output 580 0}
     {scan_* any 600 0}
     {* any 450 0}
   }

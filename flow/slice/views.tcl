@@ -20,7 +20,28 @@ set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 set view_name ${design}_[string tolower [dict get $corner_tags $corner]]
-write_timing_model -library_name $view_name -cell_name $design $results_dir/$view_name.lib
+set view_file $results_dir/$view_name.lib
+if {$corner eq "slow"} {
+  set view_file $results_dir/${view_name}_model.lib
+}
+write_timing_model -library_name $view_name -cell_name $design $view_file
+
+# INPUT BUDGETS
+# The slow view alone is what the top repairs setup against. Its input setup
+# arcs are later raised by each input's slack at its budget, so that the top
+# sees the share that the slice's SDC gives it, not the time that the slice
+# happens to leave over.
+if {$corner eq "slow"} {
+  set slack_file [open $results_dir/${view_name}_input_slack.csv w]
+  puts $slack_file "port,slack_ps"
+  foreach port [all_inputs -no_clocks] {
+    set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
+    if {$path ne ""} {
+      puts $slack_file [format "%s,%.3f" [get_full_name $port] [get_property $path slack]]
+    }
+  }
+  close $slack_file
+}
 
 # ABSTRACT
 if {$corner eq "slow"} {

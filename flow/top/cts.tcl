@@ -30,18 +30,49 @@ puts "CTS [llength $leaves] register leaf nets without clock gates"
 hang_macro_clock_pins $bank_pins $leaves $clock_buffer [expr {$macro_halo + 0.5}] $bank_clock_levels
 
 # SLICE CLOCK DELAY
+# The clock enters at the south-west corner, so the tree reaches the southern
+# slices' clock pins 11 to 16 ps ahead of the northern ones in the estimate.
+# Their issue outputs then reach the die pins early, and in r10 the die
+# ports' hold at the fast corner took up to four hold buffers a bit, which
+# put the issue paths over the slices' budget. A slice pin more than the
+# tolerance ahead of the latest one gets one delay stage, about 35 ps once
+# routed, so the southern slices end up clocked after the northern ones.
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+set_wire_rc -clock -layer $clock_estimate_layer
+set_propagated_clock [all_clocks]
+set slice_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $slice_master} {
-    continue
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slice_pins [$inst findITerm clk]
   }
-  set pin [$inst getName]/clk
-  set location [pin_centre [$inst findITerm clk]]
-  for {set stage 0} {$stage < $slice_clock_delay_stages} {incr stage} {
+}
+for {set stage 0} {$stage < $slice_clock_delay_stages} {incr stage} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach iterm $slice_pins {
+    set pin [[$iterm getInst] getName]/clk
+    dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set delayed 0
+  foreach iterm $slice_pins {
+    set pin [[$iterm getInst] getName]/clk
+    set early [expr {$latest - [dict get $arrivals $pin]}]
+    puts [format "CTS %s clock arrives %.1f ps before the latest slice" $pin $early]
+    if {$early <= $slice_clock_tolerance} {
+      continue
+    }
+    set location [pin_centre $iterm]
     set name [string map {/ _} $pin]_delay_$stage
     insert_buffer -buffer_cell $slice_clock_delay_cell -load_pins [list $pin] \
       -location [list [microns [expr {round([lindex $location 0])}]] [microns [expr {round([lindex $location 1])}]]] \
       -buffer_name $name -net_name $name
     set_dont_touch [get_cells $name]
+    incr delayed
+  }
+  if {$delayed == 0} {
+    break
   }
 }
 

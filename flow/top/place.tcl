@@ -62,6 +62,59 @@ foreach bterm [$block getBTerms] {
 }
 puts "ISSUE $issue_nets nets from slice pins to the issue port buffers are kept unbuffered"
 
+# RESET STAGE
+# One register and its inverter drive the four slices' rst_n pins. Left to
+# the placer they stood beside the western pair, and the paths to the far
+# pair took up to 552 ps against the slices' 500 ps budget, a figure that
+# moved by tens of ps between builds. They are held at the centre of the four
+# pins until the rest is placed.
+set reset_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend reset_pins [$inst findITerm rst_n]
+  }
+}
+set centre_x 0
+set centre_y 0
+foreach iterm $reset_pins {
+  lassign [$iterm getAvgXY] found x y
+  incr centre_x $x
+  incr centre_y $y
+}
+set centre_x [expr {$centre_x / [llength $reset_pins]}]
+set centre_y [expr {$centre_y / [llength $reset_pins]}]
+set reset_cells {}
+set net [[lindex $reset_pins 0] getNet]
+while {[llength $reset_cells] < 4} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne [[[lindex $reset_pins 0] getInst] getMaster]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {}} {
+    break
+  }
+  lappend reset_cells $driver
+  set clocked 0
+  foreach iterm [$driver getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clocked 1
+    } elseif {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$clocked} {
+    break
+  }
+}
+foreach cell $reset_cells {
+  $cell setLocation $centre_x $centre_y
+  $cell setPlacementStatus FIRM
+}
+puts [format "RESET %s held at %.3f %.3f um" [lmap cell $reset_cells {$cell getName}] \
+  [microns $centre_x] [microns $centre_y]]
+
 # GLOBAL PLACEMENT
 if {[info exists ::env(TOP_PLACE_DENSITY)] && $::env(TOP_PLACE_DENSITY) ne ""} {
   set place_density $::env(TOP_PLACE_DENSITY)
@@ -70,8 +123,8 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source $stage_dir/scan.tcl
-foreach buffer $issue_buffers {
-  $buffer setPlacementStatus PLACED
+foreach cell [concat $issue_buffers $reset_cells] {
+  $cell setPlacementStatus PLACED
 }
 
 # REPAIR AND LEGALIZATION

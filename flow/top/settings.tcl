@@ -74,7 +74,8 @@ set clock_max_sink_slew 60
 set bank_clock_pins {wclk rclk}
 set bank_clock_levels 2
 set slice_clock_delay_cell BUFx4_ASAP7_75t_L
-set slice_clock_delay_stages 0
+set slice_clock_delay_stages 1
+set slice_clock_tolerance 8
 set hold_margin 10
 
 # ROUTING
