@@ -113,6 +113,7 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.key
 ROUTE_THREADS := 8
 CTS_FILES := flow/slice/cts.tcl flow/reports.tcl flow/clock_leaves.tcl
 ROUTE_FILES := flow/route.tcl flow/reports.tcl flow/route_checks.tcl flow/vt_cap.tcl
+ECO_FILES := flow/eco.tcl flow/reports.tcl flow/route_checks.tcl
 FINAL_FILES := flow/final.tcl flow/reports.tcl flow/physical.tcl
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -133,8 +134,17 @@ $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def: private THREADS := $(ROUTE_TH
 $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def &: $(SLICE_DIR)/route.key
 	$(call logged,env $(SLICE_ENV) $(PNR_RUN) flow/route.tcl,$(SLICE_DIR)/logs/5_route.log)
 
-$(SLICE_DIR)/final.key: FORCE $(SLICE_DIR)/5_route.odb
-	$(call write_key,$(SLICE_DIR)/5_route.odb $(KIT_FILES) $(SLICE_SETTINGS) $(FINAL_FILES) constraints/dsb_slice.sdc,$(PNR) $(ROUTE_THREADS))
+# The ECO stage repairs what extracted timing finds on the routed layout,
+# and passes a layout that meets on unchanged.
+$(SLICE_DIR)/eco.key: FORCE $(SLICE_DIR)/5_route.odb
+	$(call write_key,$(SLICE_DIR)/5_route.odb $(KIT_FILES) $(SLICE_SETTINGS) $(ECO_FILES) constraints/dsb_slice.sdc,$(PNR) $(ROUTE_THREADS))
+
+$(SLICE_DIR)/5_eco.odb $(SLICE_DIR)/5_eco.def: private THREADS := $(ROUTE_THREADS)
+$(SLICE_DIR)/5_eco.odb $(SLICE_DIR)/5_eco.def &: $(SLICE_DIR)/eco.key
+	$(call logged,env $(SLICE_ENV) $(PNR_RUN) flow/eco.tcl,$(SLICE_DIR)/logs/5_eco.log)
+
+$(SLICE_DIR)/final.key: FORCE $(SLICE_DIR)/5_eco.odb
+	$(call write_key,$(SLICE_DIR)/5_eco.odb $(KIT_FILES) $(SLICE_SETTINGS) $(FINAL_FILES) constraints/dsb_slice.sdc,$(PNR) $(ROUTE_THREADS))
 
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def: private THREADS := $(ROUTE_THREADS)
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def &: $(SLICE_DIR)/final.key
@@ -195,8 +205,9 @@ test-depth:
 # ROUTED CHECKS
 # The route stage's report is held to zero violations, unrouted nets and
 # broken supplies, and the check must fail on a cut net and a violation.
-slice-route-check: $(SLICE_DIR)/5_route.odb
+slice-route-check: $(SLICE_DIR)/5_eco.odb
 	python3 scripts/check_route.py $(SLICE_DIR)/reports/5_route_checks.rpt dsb_slice
+	python3 scripts/check_route.py $(SLICE_DIR)/reports/5_eco_checks.rpt dsb_slice
 
 route-check-probe: $(SLICE_DIR)/6_final.odb
 	@mkdir -p build/probe

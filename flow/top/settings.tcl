@@ -86,3 +86,7 @@ set route_layer_adjustment 0.25
 set route_slew_margin 10              ;# percent, for what extraction adds to the estimate
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO ON THE ROUTED LAYOUT
+set eco_setup_margin 5                  ;# ps kept in hand against extracted timing
+set eco_hold_margin 5

@@ -80,8 +80,15 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def: private THREADS := $(ROUTE_THREAD
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/route.key
 	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(TOP_DIR) $(PNR_RUN) flow/route.tcl,$(TOP_DIR)/logs/5_route.log)
 
-$(TOP_DIR)/final.key: FORCE $(TOP_DIR)/5_route.odb
-	$(call write_key,$(TOP_DIR)/5_route.odb $(TOP_INPUTS) $(TOP_VIEWS) $(FINAL_FILES),$(PNR) $(ROUTE_THREADS))
+$(TOP_DIR)/eco.key: FORCE $(TOP_DIR)/5_route.odb
+	$(call write_key,$(TOP_DIR)/5_route.odb $(TOP_INPUTS) $(TOP_VIEWS) $(ECO_FILES),$(PNR) $(ROUTE_THREADS))
+
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def: private THREADS := $(ROUTE_THREADS)
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/eco.key
+	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(TOP_DIR) $(PNR_RUN) flow/eco.tcl,$(TOP_DIR)/logs/5_eco.log)
+
+$(TOP_DIR)/final.key: FORCE $(TOP_DIR)/5_eco.odb
+	$(call write_key,$(TOP_DIR)/5_eco.odb $(TOP_INPUTS) $(TOP_VIEWS) $(FINAL_FILES),$(PNR) $(ROUTE_THREADS))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def: private THREADS := $(ROUTE_THREADS)
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def &: $(TOP_DIR)/final.key
@@ -113,8 +120,9 @@ top-sources: $(TOP_DIR)/dsb_top.sources.toml
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.gds
-top-route-check: $(TOP_DIR)/5_route.odb
+top-route-check: $(TOP_DIR)/5_eco.odb
 	python3 scripts/check_route.py $(TOP_DIR)/reports/5_route_checks.rpt dsb_top
+	python3 scripts/check_route.py $(TOP_DIR)/reports/5_eco_checks.rpt dsb_top
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb

@@ -1,0 +1,62 @@
+set stage_dir [file dirname [file normalize [info script]]]
+source $stage_dir/common.tcl
+source $stage_dir/$::env(LEVEL)/settings.tcl
+source $stage_dir/reports.tcl
+
+read_level_libs {slow fast}
+read_db $results_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set reports_dir $results_dir/reports
+
+# EXTRACTED TIMING
+# The ports' budgets count from the register nearest the mean clock arrival,
+# which the SDC picks from the timing it finds when it is read. Read again
+# after extraction, it picks the register that sign-off and flat timing pick.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints $::env(SDC) func
+set_propagated_clock [all_clocks]
+report_corners 5_eco_before
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "ECO extracted setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# Where the routed layout meets both checks, the stage passes it on as it is.
+if {$setup >= 0 && $hold >= 0} {
+  puts "ECO nothing to repair"
+  file copy -force $results_dir/5_route.odb $results_dir/5_eco.odb
+  file copy -force $results_dir/5_route.def $results_dir/5_eco.def
+  file copy -force $reports_dir/5_route_checks.rpt $reports_dir/5_eco_checks.rpt
+  exit
+}
+
+# REPAIR
+# Sizing and buffering work on the extracted parasitics of the nets they do
+# not touch. The fill comes out first, so that new cells find room, and the
+# touched nets are routed again on incremental global routes.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports_dir/5_eco_drc.rpt -verbose 1
+puts "ROUTER DRC [drt::detailed_route_num_drvs] violations after the ECO"
+
+# FILL
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $reports_dir/5_eco_drc_filled.rpt
+source $stage_dir/route_checks.tcl
+write_route_checks $reports_dir/5_eco_checks.rpt $reports_dir/5_eco_drc_filled.rpt
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints $::env(SDC) func
+set_propagated_clock [all_clocks]
+report_corners 5_eco_after
+save_stage 5_eco
