@@ -26,11 +26,12 @@ help:
 # CONTENT KEYS
 # A stage depends on its key, a hash of its inputs' contents and settings.
 # The key file is rewritten only when that hash changes, so a stage is redone
-# when its inputs change, not when their dates do.
+# when its inputs change, not when their dates do. Each call hashes into a
+# file of its own, since CI runs several make calls side by side.
 define write_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 # Runs a command into a log, and shows the log's end if it fails.
