@@ -65,7 +65,10 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $shift_outputs
 
   # The issue ports' shift paths run from the slice to the die pins. The
-  # requests and credits keep their hold requirements of func.
+  # requests, credits, responses and reset keep their hold requirements of
+  # func, since the same paths carry them.
+  set_input_delay {*}$outside -min 40 [get_ports {look_rsp_valid[*] look_rsp_flags[*]}]
+  set_input_delay {*}$outside -min 50 [get_ports rst_n]
   set_output_delay {*}$outside -max 2200 [get_ports {iss_valid[*] iss_data[*]}]
   set_output_delay {*}$outside -min -50 [get_ports {look_req_valid[*] look_req_tile[*] look_req_used[*]}]
   set_output_delay {*}$outside -min -30 [get_ports {crd_return[*]}]

@@ -91,6 +91,20 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30.0
 
 [[timing.port]]
+name = "look_rsp_*"
+modes = ["shift"]
+input_ns = [0.04, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.05, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "iss_*"
 modes = ["func"]
 output_ns = [0.0, 0.58]

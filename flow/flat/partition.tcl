@@ -19,6 +19,8 @@ set port_shares {
     {iss_* output 2200 0}
     {look_req_* output 2000 -50}
     {crd_return* output 2000 -30}
+    {look_rsp_* input 2000 40}
+    {rst_n input 2000 50}
     {* any 2000 0}
   }
 }
