@@ -13,7 +13,7 @@ dsb_slice,power_mw,53.9771
 dsb_slice,setup_slack_ns,0.028062
 dsb_slice,synth_cells,62760
 dsb_slice,timed_endpoints,69772
-dsb_slice,wire_length_um,625619
+dsb_slice,wire_length_um,605948
 dsb_top,bench_commands_per_kcycle,1000
 dsb_top,bench_token_to_issue_cycles,7
 dsb_top,bench_tokens_per_kcycle,2000
