@@ -462,13 +462,20 @@ about 360 um and each branch about 116 um. The tree builder reads the slices'
 insertion from their timing views and reaches the slice clock pins that much
 earlier than the top's registers. The banks' clock pins are taken off the
 clock before the tree is built and hung two levels up the register tree
-after it. Measured in r08 at SS (flow's extraction and flat timing):
+after it.
 
-* pin to slice clock pins: 278 to 307 ps
-* top registers: 532 to 589 ps, banks' clock pins 519 to 555 ps
-* insertion at every register of both levels: 591.9 ps at most, against the
-  specification's 650 ps
-* skew across both levels: 59.9 ps, against 120 ps
+The clock enters at the south-west corner, so the tree reaches the southern
+slices' clock pins 10 to 16 ps ahead of the northern ones in the estimate
+after the tree is built. Each slice pin more than 8 ps ahead of the latest one
+gets one ``BUFx4`` delay stage, about 35 ps once routed, so the southern
+slices are clocked about 25 ps after the northern ones. Their issue outputs
+reach the die pins later, which their hold at FF needs (Partition budgets).
+Measured in r11 at SS (flat timing):
+
+* top registers: 496 to 555 ps (mean 519 ps), slice registers 493 to 562 ps
+* insertion at every register and macro pin of both levels: 601.5 ps at most,
+  against the specification's 650 ps
+* skew across both levels: 68.8 ps, against 120 ps
 
 The derate of 5% early and late applies to the parts of the tree that two
 registers don't share, about 400 ps on each side of a top-to-slice path, which
@@ -482,9 +489,9 @@ Power
 
 The top has a mesh on M8 and M9 (2 um straps at 10.8 um per rail), with M7
 straps down to the slices' M6 power pins and to its own lower grid. It is fed
-at the bump map that the top's grid writes, 80 bumps of 16 um on each rail:
-40 over the centre column on a lattice of about 27.5 x 24.2 um and 40 over the
-slices on one of about 46.7 x 48.3 um. The Integration notes (section
+at the bump map that the top's grid writes, 180 bumps of 16 um on each rail:
+40 over the centre column on a lattice of about 27.5 x 24.2 um and 140 over
+the slices on one of about 26.7 x 24.2 um. The Integration notes (section
 Feed points) give the feed points.
 
 The static drop may be 3% of the supply on each rail. The slice's cells are fed
@@ -570,78 +577,167 @@ Every slice port is registered on the slice side. Paths from the top to a
 slice leave a register of the top too, except the issue ports, which run from
 the slice's issue register to the die pins, and the scan data ports, which
 pass through the top. Each budget is the share outside the slice, counted from
-the mean clock arrival. The slice keeps the period less the 30 ps setup
-uncertainty and that share.
+the mean clock arrival at the slice's registers. The slice keeps the period
+less the 30 ps setup uncertainty and that share. The table gives the top's
+side of the worst path of each group in the four placements, the slice's own
+slack against the share, and the margin between the share and the worst top
+side, all at SS in ``func`` from the flat timing and the routed slice of r11.
 
-.. list-table:: Slice budgets in ``func``
+.. list-table:: Slice budgets in ``func`` (r11)
    :header-rows: 1
-   :widths: 34 10 10 46
+   :widths: 26 12 8 8 8 8 10 10
 
    * - ports
      - outside
-     - inside
-     - top side of the path (estimate)
+     - top side ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+     - slice slack
+     - margin
    * - ``lane_valid``, ``lane_token``
      - 600 ps
-     - 279 ps
-     - broadcast register and about 116 um, about 200 ps; 536 ps in flat timing
+     - 439.9
+     - 408.2
+     - 447.9
+     - 451.9
+     - 38.4
+     - 148.1
    * - ``cmd_valid``, ``cmd_data``
      - 600 ps
-     - 279 ps
-     - steering register and about 116 um, about 200 ps; 553 ps in flat timing
+     - 397.5
+     - 502.6
+     - 367.8
+     - 476.0
+     - 29.3
+     - 97.4
    * - ``crd_return``
-     - 450 ps, and -30 ps early
-     - 429 ps
-     - about 116 um to the credit register, about 150 ps
+     - 450 ps
+     - 183.0
+     - 351.6
+     - 253.9
+     - 340.2
+     - 132.3
+     - 98.4
    * - ``look_req_valid``, ``look_req_tile``, ``look_req_used``
-     - 500 ps, and -50 ps early
-     - 379 ps
-     - about 116 um to the channel register, about 200 ps; 450 ps in flat timing
+     - 500 ps
+     - 357.5
+     - 313.9
+     - 430.2
+     - 461.1
+     - 67.3
+     - 38.9
    * - ``look_req_ready``
      - 450 ps
-     - 429 ps
-     - about 116 um from the channel register, about 200 ps
-   * - ``rst_n``, ``slice_id``
+     - 162.4
+     - 215.7
+     - 192.3
+     - 170.5
+     - 113.6
+     - 234.3
+   * - ``rst_n``
      - 500 ps
-     - 379 ps
-     - second stage of the top's reset pipeline, about 200 ps; 465 ps in flat
-       timing
+     - 288.7
+     - 317.4
+     - 272.3
+     - 286.0
+     - 245.5
+     - 182.6
    * - ``look_rsp_valid``, ``look_rsp_flags``
-     - 600 ps
-     - 279 ps
-     - bank output register 240 ps, crossbar about 200 ps, wire about 60 ps;
-       up to 643 ps in flat timing
-   * - ``iss_valid``, ``iss_data``
-     - 550 ps, with 30 fF
-     - 329 ps
-     - 450 ps at the die and the top wire
+     - 680 ps
+     - 619.7
+     - 620.8
+     - 605.9
+     - 602.9
+     - 33.9
+     - 59.2
+   * - ``iss_valid``, ``iss_data``, with 30 fF
+     - 580 ps
+     - 508.7
+     - 516.5
+     - 545.9
+     - 526.3
+     - 69.4
+     - 34.1
    * - ``scan_in``, ``scan_out``
      - 600 ps
-     - 279 ps
-     - 360 ps at the die and up to about 210 ps of wire; 571 ps in flat timing
+     - 562.7
+     - 431.8
+     - 504.6
+     - 485.4
+     - 72.1
+     - 37.3
 
-The delay estimates use the kit's SS LVT Liberty (a flip-flop's clock to
-output of 70 to 90 ps and a buffer stage of 40 to 60 ps) and the platform's
-layer resistance and capacitance. The bank's clock to output is the macro's
-typical figure of 218 ps with the 10% derate of a typical-only view, so the
-lookup response rests on an estimate.
+``slice_id`` has 500 ps, and is tied at the top, so no path is timed through
+it. Four issue bits and two command bits are tied too.
 
-The first budgets gave 450 ps to the lanes, the commands, the requests and
-the reset and 600 ps to the responses. Flat timing of the routed top (r08 and
-r10) measured the top's side of those paths at up to 553 ps and 643 ps, and
-found the top's request and credit registers holding up to 22 ps past the
-slices' mean clock arrival. Every path across the boundary met, so the budgets
-were raised to the measured shares with some margin, and the requests and
-credits were given hold requirements of 50 ps and 30 ps past the edge (r10).
+Some inputs and outputs also carry a hold requirement, the least time that the
+top holds the data past the mean clock arrival. The top's side of it is
+measured at FF.
 
-The responses keep 600 ps. Their registers in the slice are clocked about
-40 ps before the mean arrival at SS and after it at FF, so each response input
-carries about 120 ps of hold buffers at SS. At 640 ps the slice met by 0.4 to
-12 ps from one layout to the next, and sign-off read 0.8 ps at 660 ps. The
-top's side measures up to 643 ps, so this budget stays open in
-``signoff/pending`` while every response path meets in flat timing. The issue nets run unbuffered from a slice pin to the die-edge buffer,
-and the routed top puts about 28 fF on them, so the slice's SDC loads the
-issue ports with 30 fF in place of the 4 fF of the other ports.
+.. list-table:: Hold requirements in ``func`` (r11, FF)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - requirement
+     - top's shortest side
+     - margin
+   * - ``look_rsp_valid``, ``look_rsp_flags``
+     - 40 ps
+     - 47.0 ps (``u_slice2``)
+     - 7.0 ps
+   * - ``rst_n``
+     - 50 ps
+     - 132.4 ps (``u_slice3``)
+     - 82.4 ps
+   * - ``look_req_valid``, ``look_req_tile``, ``look_req_used``
+     - -50 ps
+     - -1.1 ps (``u_slice1``)
+     - 48.9 ps
+   * - ``crd_return``
+     - -30 ps
+     - 40.3 ps (``u_slice0``)
+     - 70.3 ps
+   * - every other port
+     - 0 ps
+     - 25.0 ps (``scan_in``, ``u_slice1``)
+     - 25.0 ps
+
+How the budgets were found:
+
+* The first budgets gave 450 ps to the lanes, the commands, the requests and
+  the reset, and 600 ps to the responses. Flat timing (r08, r10) measured the
+  top's side at up to 553 ps on the commands and found the top's request and
+  credit registers holding up to 22 ps past the slices' mean arrival, so those
+  budgets were raised with some margin and the requests and credits got their
+  negative hold requirements (r10).
+* The responses needed 644 ps in r10, and the slice could not give more than
+  600 ps, because each response input carried about 120 ps of hold buffers.
+  The crossbar holds the responses at least 57 ps past the mean arrival at FF
+  in every placement (r10), so 40 ps of that was given to the slice as a hold
+  requirement. The hold buffers went, and the slice meets 680 ps with 33.9 ps
+  to spare (r11).
+* ``rst_n`` comes from one register of the top's reset pipeline, with an
+  inverter, that drives all four slices. The placer put it beside the western
+  pair, and the top's side to the far pair was 465 to 552 ps from one build
+  to the next. The placement script now holds both cells at the centre of the
+  four ``rst_n`` pins, and the top's side is 272 to 317 ps. The 50 ps hold
+  requirement takes the hold buffers off the slice's reset input.
+* The issue ports were over their share only in the southern slices. The
+  clock enters at the south-west corner, so the tree reached the southern
+  slices about 25 ps before the northern ones, and their issue outputs took up
+  to four hold buffers a bit to meet the die ports' hold at FF. Each southern
+  slice clock pin now gets one delay stage (Clock), and the share went from
+  550 to 580 ps, which the slice meets with 69.4 ps to spare.
+* The top used to take whatever time a slice left over. Its flow times a
+  slice by the slice's slow timing view, and that view gives each input the
+  time that the slice's logic actually takes. With the responses at 680 ps, an
+  intermediate build's top took up to 688 ps. The slow view's input setup
+  arcs are now raised by each input's slack at its budget, plus 20 ps
+  (``scripts/budget_view.py``). The top therefore repairs every path into a
+  slice to its share less 20 ps, and the fast and typical views stay as
+  written. The margins above are the result.
 
 At placement the top meets every path into the slices' timing views with an
 ideal clock (r04). The lookup response into the four slices has +24.1 to
@@ -658,7 +754,8 @@ Each budget holds in all four placements for these reasons.
   vertical offset makes the northern slices' farthest bank about 8 um farther,
   a few picoseconds of wire, which placed timing covers (r04).
 * The southern slices' issue nets cross only the 8 um strip, and the northern
-  ones' 131 um is the worst case that the 550 ps share already covers.
+  ones' cross 131 um of the southern slices. Flat timing measures both, and
+  the worst issue path is a southern slice's, because of its later clock.
 * A mirrored slice is the same netlist and placement, so its own paths are the
   R0 slice's.
 
@@ -670,6 +767,36 @@ In ``shift`` every slice port has 2.0 ns outside, except ``scan_en``,
 (2.0 ns at the die and up to 0.5 ns across the top's ``scan_en`` tree), and
 the issue ports, which take 2.2 ns. The requests keep their 50 ps hold
 requirement there too.
+
+Flow and sign-off slack
+-----------------------
+
+In r10 the flow's extraction read +6.3 ps of setup on the top and sign-off
++22.2 ps, a gap of 16 ps. The die ports' budgets count from the register
+nearest the mean clock arrival, and the SDC picks that register from the
+timing that it finds when it is read. The flow's final stage read the SDC
+before extraction and sign-off after it, so the two counted the die ports from
+different registers, about 16 ps apart in late arrival. On r11's layout one
+die input path read -1.2 ps in the first way and -10.5 ps in the second,
+against the same arrival. The ECO and final stages now read the SDC again
+after extraction (r11).
+
+.. list-table:: Worst slack of the top in ``func`` (r11)
+   :header-rows: 1
+
+   * - check
+     - flow's extraction
+     - sign-off
+   * - setup at SS
+     - +5.8 ps, a lookup channel's head register to a bank's read address
+     - +5.1 ps, ``tok_data[352]`` to its port's head register
+   * - hold at FF
+     - +10.4 ps, within the first lane's round robin
+     - +10.0 ps, the same path
+
+The two now differ by less than 1 ps, from their extractions. The hand-off's
+timing views and SDCs are written with the SDC read after the parasitics, as
+sign-off reads it, and flat timing does the same.
 
 Modes and corners
 -----------------
@@ -690,11 +817,12 @@ Modes and corners
    * - ``shift``
      - 5 ns
      - 2.0 ns on every port
-     - timed as an input
+     - held at 1
 
 In ``func``, ``scan_en`` is held at 0 by case analysis, because the functional
-mode never shifts. In ``shift`` it is left free and timed with the other
-inputs, so that its own tree and the clock gates' test enables are checked.
+mode never shifts, and in ``shift`` it is held at 1. The layout's repair on
+global routes leaves it free, so that its own tree and the clock gates' test
+enables are repaired, and the timing views leave it free too.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF. The
 clock uncertainty is 30 ps for setup and 8 ps for hold in both modes.
 
