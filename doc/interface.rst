@@ -300,8 +300,12 @@ A queue issues its descriptors in link order, each exactly once. A descriptor
 issues only once it is satisfied, its queue is enabled, and every descriptor
 before it in the queue has issued. Each issue port serves its four queues by
 round robin among those whose head is satisfied and enabled, and issues at most
-one descriptor per cycle. The order between queues is free. A queue whose head
-stays satisfied and enabled issues within four cycles.
+one descriptor per cycle. After reset the round robin starts at queue 0, so of
+the queues ready for the port's first issue the lowest-numbered goes first.
+From then on the order between queues is free, but while the head of one queue
+is satisfied and enabled, every other queue of the port issues at most once
+before it. A queue whose head stays satisfied and enabled therefore issues
+within four cycles.
 
 A descriptor takes at least five cycles from its transfer on the link to its
 issue. A descriptor enters the window of its queue directly when the queue has
@@ -373,7 +377,8 @@ Where requests meet
      - the bank reads one row per cycle and answers every channel's current
        request for that row from the one read; a request still queued behind
        a channel's current one waits for its own read; the order between rows
-       is free
+       is free, but while a request waits for a row, every other channel
+       takes at most one read of the bank; see Lookup channel
    * - a descriptor and a configuration packet for one queue
      - link order; see Configuration packets
    * - issue and credit return of one queue
@@ -384,7 +389,8 @@ Where requests meet
    * - two descriptors of one queue
      - issued in link order
    * - four ready queues of one issue port
-     - round robin; the order is free
+     - round robin from queue 0 after reset; then the order is free, but
+       every other queue issues at most once while one waits
 
 Slice ports
 -----------
@@ -499,6 +505,18 @@ whose references meet no other row in their banks is answered in cycle
 cycles it waits. A response holds each flag as it was at
 the rising edge on which its bank row was read. The slice accepts every
 response.
+
+The channels take turns on each bank by round robin. While a reference waits
+for its bank, every other channel takes at most one read of that bank, so a
+reference waits at most seven cycles for each read that it needs.
+
+The lookups of the four queues of an issue port share the port's channel. A
+lookup that the channel can't take at once waits, and the channel takes
+waiting lookups by round robin over the queues. After reset the round robin
+starts at queue 0: the first lookup that the channel takes from a waiting queue
+is that of the lowest-numbered queue with one waiting. From then on the order
+between queues is free, but while a lookup of one queue waits, every other
+queue of the port has at most one lookup taken ahead of it.
 
 Command and credit
 ~~~~~~~~~~~~~~~~~~
