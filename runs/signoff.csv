@@ -28,4 +28,4 @@ dsb_top,power_mw,366.479
 dsb_top,setup_slack_ns,0.022169
 dsb_top,synth_cells,37928
 dsb_top,timed_endpoints,21056
-dsb_top,wire_length_um,834740
+dsb_top,wire_length_um,879221
