@@ -109,6 +109,16 @@ router's, where a global route was run.
      - see r10
      - 0
      - see r10
+   * - `r11 <r11_mutants.rst>`_
+     - both
+     - b51c916
+     - bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later
