@@ -109,7 +109,17 @@ router's, where a global route was run.
      - see r10
      - 0
      - see r10
-   * - `r11 <r11_mutants.rst>`_
+   * - `r11 <r11_closure.rst>`_
+     - both
+     - 8c91a21
+     - both levels to GDS with the ECO stage, flat timing with no budget miss
+     - +5.8 (top), +31.7 (slice)
+     - 0
+     - +10.4 (top, FF), +12.1 (slice, FF)
+     - see r11
+     - 0
+     - 8,070 (top), 12,835 (slice)
+   * - `r12 <r12_mutants.rst>`_
      - both
      - b51c916
      - bench, coverage and mutants

@@ -1,4 +1,4 @@
-r11: tests for the surviving mutants
+r12: tests for the surviving mutants
 ====================================
 
 Sign-off's function runs at commit 27716da (``--only

@@ -35,7 +35,7 @@ misses, each on a path that meets flat. The figures below come from the run name
 | clock insertion and skew across both levels | 650 ps and 120 ps | 581.5 ps and 71.6 ps at SS (flat timing) | [r10](runs/r10_drc_budgets.rst) |
 | static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 2.036% + slice 0.333% = 2.369% on VDD, 2.224% + 0.348% = 2.572% on VSS | [r10](runs/r10_drc_budgets.rst) |
 | SLVT share | at most 35% of cells | top 30.0%, slice 1.8% (`scripts/check_vt.py`) | [r10](runs/r10_drc_budgets.rst) |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor is the issue port's order after an idle cycle, which the specification leaves free | [r11](runs/r11_mutants.rst) |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor is the issue port's order after an idle cycle, which the specification leaves free | [r12](runs/r12_mutants.rst) |
 | equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
 | cells per slice | about 64,000 | 62,760 synthesized at `WINDOW_DEPTH` 13 | [r10](runs/r10_drc_budgets.rst) |
 | top's own cells | about 26,000 | 37,928 synthesized | [r10](runs/r10_drc_budgets.rst) |
