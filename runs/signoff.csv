@@ -24,7 +24,7 @@ dsb_top,excepted_endpoints,0
 dsb_top,exceptions,2
 dsb_top,hold_slack_ns,0.008003
 dsb_top,period_ns,0.909
-dsb_top,power_mw,366.479
+dsb_top,power_mw,366.861
 dsb_top,setup_slack_ns,0.022169
 dsb_top,synth_cells,37928
 dsb_top,timed_endpoints,21056

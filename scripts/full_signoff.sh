@@ -66,15 +66,16 @@ step flat-check in_tree "$MAKE_RUN" flat-timing flat-check
 # SIGN-OFF
 # The slice runs first, because the top's check of its levels reads the
 # slice's verdict from build/signoff/dsb_slice. With nothing left in
-# signoff/pending the release bars apply. Each run writes its figures to the
-# clone's runs/signoff.csv.
-bars=()
+# signoff/pending the release bars apply, and the figures are compared with
+# the committed runs/signoff.csv. Otherwise each run writes its figures to the
+# clone's copy of it.
+bars=(--record)
 if ! grep -qvE '^[[:space:]]*(#|$)' "$TREE/signoff/pending"; then
   bars=(--release)
 fi
-echo "sign-off bars: ${bars[*]:-working (signoff/pending has open rows)}"
-step signoff-slice in_tree "$SIGNOFF" run signoff/dsb_slice.toml -j "$THREADS" --record "${bars[@]}" --out build/signoff/dsb_slice
-step signoff-top in_tree "$SIGNOFF" run signoff/dsb_top.toml -j "$THREADS" --record "${bars[@]}" --out build/signoff/dsb_top
+echo "sign-off options: ${bars[*]}"
+step signoff-slice in_tree "$SIGNOFF" run signoff/dsb_slice.toml -j "$THREADS" "${bars[@]}" --out build/signoff/dsb_slice
+step signoff-top in_tree "$SIGNOFF" run signoff/dsb_top.toml -j "$THREADS" "${bars[@]}" --out build/signoff/dsb_top
 
 echo "signoff: ${passed} passed, ${failed} failed, commit $commit, ${SECONDS} s"
 if [ "$failed" -ne 0 ]; then
