@@ -29,6 +29,11 @@ if {$setup >= 0 && $hold >= 0} {
   file copy -force $results_dir/5_route.odb $results_dir/5_eco.odb
   file copy -force $results_dir/5_route.def $results_dir/5_eco.def
   file copy -force $reports_dir/5_route_checks.rpt $reports_dir/5_eco_checks.rpt
+  # The copies keep the routed files' dates, which make would take as older
+  # than this stage's key.
+  foreach name {5_eco.odb 5_eco.def} {
+    file mtime $results_dir/$name [clock seconds]
+  }
   exit
 }
 
