@@ -75,7 +75,7 @@ SPEF, with the tree built and the three corners loaded, and written back with
 with a ``-reference_pin``, the clock pin of the register that lies nearest the
 mean arrival at every corner. The clock is propagated, so the reference moves
 with the layout's own tree at each corner. ``timing/*_reference.rpt`` gives the
-register and its offset from the mean, at most 0.4 ps in r10's layout. The
+register and its offset from the mean, at most 0.2 ps in r11's layout. The
 driving cell is written without its library, so that each corner finds
 ``BUFx4_ASAP7_75t_R`` in its own.
 
@@ -152,8 +152,8 @@ the opposite way under ``u_slice1`` and ``u_slice3``. The Plan (Partition
 budgets) gives why each budget holds in all four placements.
 
 Flat timing read the worst path across each boundary in every placement
-(``timing/boundary_*.rpt``, r10 layout). The worst setup into each slice is a
-lookup response from a bank, and the worst hold a scan input.
+(``timing/boundary_*.rpt``, r11 layout). The worst setup into each slice is a
+lookup response from a bank, and the worst hold into it a scan input.
 
 .. list-table:: Worst slack across each slice boundary, ``func`` (ps)
    :header-rows: 1
@@ -164,25 +164,25 @@ lookup response from a bank, and the worst hold a scan input.
      - hold in, FF
      - hold out, FF
    * - ``u_slice0``
-     - 27.0
-     - 81.9
-     - 85.6
-     - 57.9
+     - 122.1
+     - 102.3
+     - 63.8
+     - 50.1
    * - ``u_slice1``
-     - 21.4
-     - 81.4
-     - 29.6
-     - 67.0
+     - 117.5
+     - 122.6
+     - 26.3
+     - 52.8
    * - ``u_slice2``
-     - 25.4
-     - 78.1
-     - 82.0
-     - 49.7
+     - 120.3
+     - 124.0
+     - 32.5
+     - 48.1
    * - ``u_slice3``
-     - 27.5
-     - 105.2
-     - 81.4
-     - 45.4
+     - 126.4
+     - 119.3
+     - 30.9
+     - 44.5
 
 Clock
 -----
@@ -305,7 +305,7 @@ The top's grid writes these points, and sign-off's power sources for the top
 (``signoff/dsb_top.sources.toml``) are the same list, which CI holds to the
 layout. ``dsb_top_feed_points.csv`` gives each point with its bump, and the
 package build stops unless every point lies on an M9 strap of its own net in
-the routed DEF and under a bump of that net. In r10 each rail has 1,274
+the routed DEF and under a bump of that net. In r11 each rail has 1,274
 points.
 
 Drop at each level
@@ -320,16 +320,16 @@ Drop at each level
      - ``VSS``
    * - slice, fed over its M6 pins
      - 0.5%
-     - SLICE_IR_VDD
-     - SLICE_IR_VSS
+     - 0.252%
+     - 0.304%
    * - top, at its feed points
      - 2.5%
-     - TOP_IR_VDD
-     - TOP_IR_VSS
+     - 2.04%
+     - 2.23%
    * - both
      - 3%
-     - SUM_IR_VDD
-     - SUM_IR_VSS
+     - 2.29%
+     - 2.53%
 
 The top's drop is worst at the slices' centres.
 
@@ -370,7 +370,7 @@ The design has full mux-D scan with 18 chains. Top-level ``scan_in[4s+c]`` and
 top's own two chains. Shift runs at 5 ns with ``scan_en`` high, and the clock
 gates take ``scan_en`` as their test enable.
 
-.. list-table:: Scan chains (r10 netlists)
+.. list-table:: Scan chains (r11 netlists)
    :header-rows: 1
 
    * - chains

@@ -13,11 +13,11 @@ places the hardened partition ``dsb_slice`` four times. Each slice holds eight
 queues. Port-level behaviour is specified in the Interface note, which this
 plan follows.
 
-The design is not signed off. Both levels are routed to GDS at full size,
-with timing met in the flow's extraction and flat timing met across both
-levels (r08). A figure measured by a run names it (records in ``runs/``).
-Every other figure is derived here from the kit's files and is marked as an
-estimate.
+Release 1.0 is commit 7a9cc54. Its slice is signed off, and the top was in its release sign-off run when this was written (r13). Both levels are
+routed to GDS at full size, flat timing meets every path across both levels,
+and every slice port meets its budget in all four placements (r11). A figure
+measured by a run names it (records in ``runs/``). Every other figure is
+derived here from the kit's files and is marked as an estimate.
 
 Units and data flow
 -------------------
@@ -927,9 +927,8 @@ Targets and status
      - status
    * - clock in ``func``
      - 909 ps at SS with 5% OCV, hold at SS and FF
-     - both levels routed: slice +22.1 ps setup at SS and +16.6 ps hold at FF,
-       top +6.3 ps and +4.0 ps (flow's extraction, r10); flat timing met at
-       every corner
+     - sign-off: slice +25.8 ps setup at SS and +10.6 ps hold, top
+       +5.1 ps and +10.0 ps (r13); flat timing +5.8 ps and +10.4 ps (r11)
    * - token rate (``tokens_per_kcycle``)
      - at least 1,990
      - 2,000 in the bench's workload run
@@ -941,23 +940,23 @@ Targets and status
      - 7 in the bench's latency run
    * - clock insertion and skew
      - at most 650 ps and 120 ps
-     - 581.5 ps and 71.6 ps at SS in flat timing (r10)
+     - 601.5 ps and 68.8 ps at SS in flat timing (r11)
    * - static drop
      - 3% per rail, 2.5% top and 0.5% slice
-     - sign-off's ir: top 2.036% + slice 0.333% on ``VDD``, 2.224% + 0.348%
-       on ``VSS`` (r10)
+     - sign-off's ir: top 2.04% + slice 0.252% on ``VDD``, 2.23% +
+       0.304% on ``VSS`` (r11)
    * - SLVT share
      - at most 35% of cells
-     - top 30.0%, slice 1.8% (r10)
+     - top 29.9%, slice 4.8% (r11)
    * - slice utilization
      - 62%
-     - 61.9% at the floorplan, 64% placed (r02)
+     - 61.9% at the floorplan, 64% placed, 70% routed (r11)
    * - outline
      - 2:1, channels at most 12 um
      - 483.300 x 241.650 um, channels 11.988 um, south strip 8.064 um (r04)
 
-The bench figures come from the sign-off function check with its eleven runs,
-on the RTL and bench of commit ef0d1cb.
+The bench figures come from sign-off's bench check in the release run, on
+the RTL and bench of commit b9dfca5.
 
 RTL freeze
 ----------

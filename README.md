@@ -10,37 +10,52 @@ store, the lookups and the command steering; `dsb_slice` is a hardened
 partition placed four times. There is one clock, `clk`, and a synchronous
 reset, `rst_n`.
 
-![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r10.png)
+![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r11.png)
 
-**Status: signed off at both levels.** Both levels are routed to GDS at full
-size, with no router violation and setup and hold met at every corner. The
-whole `signoff run` gave SIGNOFF PASS on the slice (27 checks passed) and on
-the top (30 checks passed) at commit a8bd939, and both runs are recorded in
-`runs/signoff.csv` ([r10](runs/r10_drc_budgets.rst)). Sign-off's drc samples
-windows: 245 of the top's 1,225, and four draws of 46 of the slice's 228,
-met no marker. The RTL is frozen (see below). Open items of the project's
-own checks stand in `signoff/pending`: flat timing's seven port budget
-misses, each on a path that meets flat. The figures below come from the run named beside each.
+**Status: release 1.0, slice signed off, top in its release run.** Release 1.0 is commit
+7a9cc54. One `make signoff` from a clean checkout of that commit rebuilt both
+levels to GDS, ran the project's own checks (floorplan, scan shift, four-state
+simulation, flat timing) and the whole `signoff run` with its release bars,
+gave SIGNOFF PASS on the slice (29 checks passed), and the top's run had passed every check it had reached when this was written ([r13](runs/r13_release.rst)). Flat timing meets
+every path across both levels and every slice port budget in all four
+placements. `signoff/pending` is empty. Sign-off's drc samples windows, and
+not every window of either level has been drawn (below). The RTL is frozen
+(see below). The figures come from the run named beside each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's slack passed at both levels (setup: slice +28.1 ps, top +22.2 ps); flow's extraction: slice +22.1 ps, top +6.3 ps | [r10](runs/r10_drc_budgets.rst) |
-| hold at the fast corner, 8 ps uncertainty | met | sign-off: slice +16.3 ps, top +8.0 ps | [r10](runs/r10_drc_budgets.rst) |
-| token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency |
-| tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload |
-| commands sustained | 995 per 1,000 cycles | 1,000 | bench, test=workload |
-| slice utilization | 62% | 61.9% at floorplan, 64% placed | [r02](runs/r02_slice_place.rst) |
-| outline | 2:1 rectangle | 483.300 x 241.650 um | [r04](runs/r04_top_place.rst) |
+| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's setup slack: slice +25.8 ps, top +5.1 ps; flat timing +5.8 ps | [r13](runs/r13_release.rst), [r11](runs/r11_closure.rst) |
+| hold at the fast corner, 8 ps uncertainty | met | sign-off: slice +10.6 ps, top +10.0 ps; flat timing +10.4 ps | [r13](runs/r13_release.rst), [r11](runs/r11_closure.rst) |
+| slice port budgets in all four placements | met, with margin | every group met, by 34.1 ps at least late and 7.0 ps early (flat timing) | [r11](runs/r11_closure.rst) |
+| token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency, [r13](runs/r13_release.rst) |
+| tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload, [r13](runs/r13_release.rst) |
+| commands sustained | 995 per 1,000 cycles | 1,000 | bench, test=workload, [r13](runs/r13_release.rst) |
+| slice utilization | 62% | 61.9% at floorplan, 64% placed, 70% routed | [r02](runs/r02_slice_place.rst), [r11](runs/r11_closure.rst) |
+| outline (goal of the locked limits) | 2:1 rectangle, top at most 116,790 um2, slice 20,660 um2 | 483.300 x 241.650 um (116,789 um2), slice 186.624 x 110.700 um (20,659 um2) | [r13](runs/r13_release.rst) |
 | channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
-| clock insertion and skew across both levels | 650 ps and 120 ps | 581.5 ps and 71.6 ps at SS (flat timing) | [r10](runs/r10_drc_budgets.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 2.036% + slice 0.333% = 2.369% on VDD, 2.224% + 0.348% = 2.572% on VSS | [r10](runs/r10_drc_budgets.rst) |
-| SLVT share | at most 35% of cells | top 30.0%, slice 1.8% (`scripts/check_vt.py`) | [r10](runs/r10_drc_budgets.rst) |
+| clock insertion and skew across both levels | 650 ps and 120 ps | 601.5 ps and 68.8 ps at SS (flat timing) | [r11](runs/r11_closure.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 2.04% + slice 0.252% = 2.29% on VDD, 2.23% + 0.304% = 2.53% on VSS | [r13](runs/r13_release.rst) |
+| SLVT share | at most 35% of cells | top 29.9%, slice 4.8% (`scripts/check_vt.py`) | [r11](runs/r11_closure.rst) |
 | mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor is the issue port's order after an idle cycle, which the specification leaves free | [r12](runs/r12_mutants.rst) |
 | equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
-| cells per slice | about 64,000 | 62,760 synthesized at `WINDOW_DEPTH` 13 | [r10](runs/r10_drc_budgets.rst) |
-| top's own cells | about 26,000 | 37,928 synthesized | [r10](runs/r10_drc_budgets.rst) |
+| cells per slice | about 64,000 | 62,812 synthesized at `WINDOW_DEPTH` 13 | [r13](runs/r13_release.rst) |
+| top's own cells | about 26,000 | 37,850 synthesized | [r13](runs/r13_release.rst) |
 
-Open items, each with its figure, stand in `signoff/pending`.
+Closed for this release: the seven slice budget misses of flat timing, at
+their causes (doc/plan.rst, Partition budgets); the gap between the flow's and
+sign-off's slack, which came from the SDC being read before extraction; the
+own drop check, which was retired in favour of sign-off's `ir`; three of the
+four mutant survivors. Open and listed as weaknesses, not as pending items:
+drc is drawn on sampled windows (four draws of 245 of the top's 1,225 windows and four of 46 of the slice's 228, each with no marker), LVS traces metal without
+devices because the kit has no LVS deck, the top's setup margin at sign-off
+is thin (+5.1 ps), and top mutant 97 survives.
+
+The hand-off package (`make handoff`, [doc/integration.rst](doc/integration.rst))
+holds, for each level, the GDS, LEF abstract, Liberty at SS, TT and FF,
+netlist, SPEF, standalone SDCs of `func` and `shift`, pin order and scan
+order, with the slice's budgets and pin places in all four placements, the
+top's feed points, and the flat timing reports, under a manifest of checksums
+and the commit. The slice's SS Liberty view carries its input budgets (doc/integration.rst, Port budgets).
 
 ## RTL freeze
 
@@ -95,7 +110,10 @@ detailed routing and GDS, `signoff run --early` on each placed DEF, the
 floorplan, slack, router, SLVT and equivalence checks, scan shift and
 four-state simulation of the final netlists,
 flat timing across both levels, and the probes that show each own check
-failing on a bad input. It ends with a count of passed and failed steps.
+failing on a bad input. The function checks and the depth test run beside
+the layout, and the slice's checks beside the top's layout, each lane at a
+pinned thread count. It ends with a count of passed and failed steps (31 of
+31 passed in 1,752 s on a fresh clone, r11).
 
 Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
@@ -110,6 +128,7 @@ scan chains, the top's feed points, and the flat timing reports, with a
 manifest of checksums, how each file was made and the commit
 ([doc/integration.rst](doc/integration.rst), section Hand-off package).
 `make handoff-probe` shows its checks stopping on bad inputs. `make signoff`
-rebuilds both levels in a fresh clone of the commit, beside the working tree, runs `signoff run` at
-each level and the project's own checks, and ends non-zero unless every step
-passed. It takes hours and runs outside CI.
+rebuilds both levels in a fresh clone of the commit, beside the working tree,
+runs the project's own checks and `signoff run` at each level, with the
+release bars when `signoff/pending` is empty, and ends non-zero unless every
+step passed. It runs outside CI.
