@@ -324,12 +324,12 @@ Drop at each level
      - 0.304%
    * - top, at its feed points
      - 2.5%
-     - 2.04%
-     - 2.23%
+     - 2.041%
+     - 2.229%
    * - both
      - 3%
-     - 2.29%
-     - 2.53%
+     - 2.293%
+     - 2.533%
 
 The top's drop is worst at the slices' centres.
 

@@ -13,7 +13,7 @@ places the hardened partition ``dsb_slice`` four times. Each slice holds eight
 queues. Port-level behaviour is specified in the Interface note, which this
 plan follows.
 
-Release 1.0 is commit 7a9cc54. Its slice is signed off, and the top was in its release sign-off run when this was written (r13). Both levels are
+Release 1.0, commit 7a9cc54, is signed off at both levels (r13). Both levels are
 routed to GDS at full size, flat timing meets every path across both levels,
 and every slice port meets its budget in all four placements (r11). A figure
 measured by a run names it (records in ``runs/``). Every other figure is
@@ -943,7 +943,7 @@ Targets and status
      - 601.5 ps and 68.8 ps at SS in flat timing (r11)
    * - static drop
      - 3% per rail, 2.5% top and 0.5% slice
-     - sign-off's ir: top 2.04% + slice 0.252% on ``VDD``, 2.23% +
+     - sign-off's ir: top 2.041% + slice 0.252% on ``VDD``, 2.229% +
        0.304% on ``VSS`` (r11)
    * - SLVT share
      - at most 35% of cells

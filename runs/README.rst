@@ -129,6 +129,16 @@ router's, where a global route was run.
      - n/a
      - n/a
      - n/a
+   * - `r13 <r13_release.rst>`_
+     - both
+     - 7a9cc54
+     - release 1.0: clean rebuild, own checks, whole sign-off with release bars
+     - +5.1 (top), +25.8 (slice), sign-off
+     - 0
+     - +10.0 (top), +10.6 (slice), sign-off
+     - see r11
+     - 0
+     - 8,070 (top), 12,835 (slice)
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later

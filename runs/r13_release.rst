@@ -5,7 +5,7 @@ Release 1.0 is commit 7a9cc54. ``make signoff`` cloned it into a fresh tree
 beside the working tree, rebuilt both levels from synthesis to GDS, ran the
 project's own checks and then the whole ``signoff run`` of the slice and of
 the top with the release bars (``--release``), since ``signoff/pending`` is
-empty. The top's sign-off was still running when this record was written.
+empty. The run took 7,384 s (2 h 3 min) in all.
 
 Verdicts
 --------
@@ -25,7 +25,17 @@ Verdicts
      - +10.6 ps
      - 0.252%, 0.304%
      - 2,045 s
+   * - ``dsb_top``
+     - SIGNOFF PASS, 31 checks passed, release bars
+     - +5.1 ps
+     - +10.0 ps
+     - 2.041%, 2.229%
+     - 4,315 s
 
+Both runs compared their figures with the committed ``runs/signoff.csv`` and
+met it (record, 17 of 17 items at each level). The top's check of its levels
+read the slice's passing run on the same GDS and RTL. Static drop in all is
+2.293% on ``VDD`` and 2.533% on ``VSS``, against 3%.
 
 Report lines
 ------------
@@ -46,6 +56,23 @@ The slice (``build/release/logs/signoff-slice.log``):
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS dsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The top (``build/release/logs/signoff-top.log``):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 907 s
+    PASS  slack        36 of 36 items passed, 977 s
+    PASS  bench        15 of 15 items passed, 981 s
+    PASS  ir           2 of 2 items passed, 1279 s
+    PASS  gatesim      24 of 24 items passed, 2099 s
+    PASS  mutants      2 of 2 items passed, 3471 s
+    PASS  drc          3 of 3 items passed, 4305 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_tokens_per_kcycle=2000 bench_commands_per_kcycle=1000 bench_token_to_issue_cycles=7 synth_cells=37850 die_area_um2=1.1679e+05 core_area_um2=1.1575e+05 cell_area_um2=8070 wire_length_um=8.7922e+05 power_mw=366.86 period_ns=0.909 setup_slack_ns=0.005088 hold_slack_ns=0.01001 timed_endpoints=21056 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS dsb_top: 31 passed; not applicable: frozen, antenna, faults
 
 
 drc windows

@@ -12,11 +12,11 @@ reset, `rst_n`.
 
 ![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r11.png)
 
-**Status: release 1.0, slice signed off, top in its release run.** Release 1.0 is commit
+**Status: release 1.0, signed off at both levels.** Release 1.0 is commit
 7a9cc54. One `make signoff` from a clean checkout of that commit rebuilt both
 levels to GDS, ran the project's own checks (floorplan, scan shift, four-state
 simulation, flat timing) and the whole `signoff run` with its release bars,
-gave SIGNOFF PASS on the slice (29 checks passed), and the top's run had passed every check it had reached when this was written ([r13](runs/r13_release.rst)). Flat timing meets
+and gave SIGNOFF PASS on the slice (29 checks passed) and on the top (31 checks passed), with the own checks passing ([r13](runs/r13_release.rst)). Flat timing meets
 every path across both levels and every slice port budget in all four
 placements. `signoff/pending` is empty. Sign-off's drc samples windows, and
 not every window of either level has been drawn (below). The RTL is frozen
@@ -34,7 +34,7 @@ not every window of either level has been drawn (below). The RTL is frozen
 | outline (goal of the locked limits) | 2:1 rectangle, top at most 116,790 um2, slice 20,660 um2 | 483.300 x 241.650 um (116,789 um2), slice 186.624 x 110.700 um (20,659 um2) | [r13](runs/r13_release.rst) |
 | channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
 | clock insertion and skew across both levels | 650 ps and 120 ps | 601.5 ps and 68.8 ps at SS (flat timing) | [r11](runs/r11_closure.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 2.04% + slice 0.252% = 2.29% on VDD, 2.23% + 0.304% = 2.53% on VSS | [r13](runs/r13_release.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 2.041% + slice 0.252% = 2.293% on VDD, 2.229% + 0.304% = 2.533% on VSS | [r13](runs/r13_release.rst) |
 | SLVT share | at most 35% of cells | top 29.9%, slice 4.8% (`scripts/check_vt.py`) | [r11](runs/r11_closure.rst) |
 | mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor is the issue port's order after an idle cycle, which the specification leaves free | [r12](runs/r12_mutants.rst) |
 | equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
@@ -131,4 +131,4 @@ manifest of checksums, how each file was made and the commit
 rebuilds both levels in a fresh clone of the commit, beside the working tree,
 runs the project's own checks and `signoff run` at each level, with the
 release bars when `signoff/pending` is empty, and ends non-zero unless every
-step passed. It runs outside CI.
+step passed. It runs outside CI and took 7,384 s (2 h 3 min) for release 1.0.
