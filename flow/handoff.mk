@@ -116,7 +116,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_boundary,fast,$(mode),min)
 
 HANDOFF_BOUNDARY := $(foreach session,slow_func slow_shift fast_func fast_shift,$(HANDOFF_WORK)/boundary_$(session).rpt)
 
-$(HANDOFF_WORK)/flat_check.rpt: $(FLAT_REPORTS) $(ALONE_REPORTS) flow/flat/check_flat.py signoff/pending signoff/dsb_slice.toml
+$(HANDOFF_WORK)/flat_check.rpt: $(FLAT_REPORTS) $(ALONE_REPORTS) flow/flat/check_flat.py tb/pending signoff/dsb_slice.toml
 	@mkdir -p $(@D)
 	$(FLAT_CHECK) --summary $@ $(FLAT_DIR) > $(HANDOFF_WORK)/flat_check.log || { tail -20 $(HANDOFF_WORK)/flat_check.log; exit 1; }
 

@@ -19,7 +19,7 @@ def main():
     parser = argparse.ArgumentParser(description="hold a routed level's violations, unrouted nets and broken supplies to zero")
     parser.add_argument("report", help="the route stage's check report")
     parser.add_argument("level", help="dsb_slice or dsb_top; pending keys are LEVEL_router_drc and so on")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     try:

@@ -10,7 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description="hold a stage's worst slack to zero unless a pending row lists it")
     parser.add_argument("report", help="the stage's slack report (lines 'worst slack max N' and 'tns max N', in ps)")
     parser.add_argument("key", help="the pending row that may list a negative slack")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     try:

@@ -66,11 +66,11 @@ step flat-check in_tree "$MAKE_RUN" flat-timing flat-check
 # SIGN-OFF
 # The slice runs first, because the top's check of its levels reads the
 # slice's verdict from build/signoff/dsb_slice. With nothing left in
-# signoff/pending the release bars apply, and the figures are compared with
+# tb/pending the release bars apply, and the figures are compared with
 # the committed runs/signoff.csv. Otherwise each run writes its figures to the
 # clone's copy of it.
 bars=(--record)
-if ! grep -qvE '^[[:space:]]*(#|$)' "$TREE/signoff/pending"; then
+if ! grep -qvE '^[[:space:]]*(#|$)' "$TREE/tb/pending"; then
   bars=(--release)
 fi
 echo "sign-off options: ${bars[*]}"

@@ -387,7 +387,7 @@ def main():
     parser.add_argument("--inputs", nargs=4, required=True,
                         metavar=("TOP_NETLIST", "TOP_SPEF", "SLICE_NETLIST", "SLICE_SPEF"))
     parser.add_argument("--summary", type=Path)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     check = Check(read_pending(args.pending))

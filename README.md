@@ -18,7 +18,7 @@ levels to GDS, ran the project's own checks (floorplan, scan shift, four-state
 simulation, flat timing) and the whole `signoff run` with its release bars,
 and gave SIGNOFF PASS on the slice (29 checks passed) and on the top (31 checks passed), with the own checks passing ([r13](runs/r13_release.rst)). Flat timing meets
 every path across both levels and every slice port budget in all four
-placements. `signoff/pending` is empty. Sign-off's drc samples windows, and
+placements. `tb/pending` is empty. Sign-off's drc samples windows, and
 not every window of either level has been drawn (below). The RTL is frozen
 (see below). The figures come from the run named beside each.
 
@@ -130,5 +130,5 @@ manifest of checksums, how each file was made and the commit
 `make handoff-probe` shows its checks stopping on bad inputs. `make signoff`
 rebuilds both levels in a fresh clone of the commit, beside the working tree,
 runs the project's own checks and `signoff run` at each level, with the
-release bars when `signoff/pending` is empty, and ends non-zero unless every
+release bars when `tb/pending` is empty, and ends non-zero unless every
 step passed. It runs outside CI and took 7,384 s (2 h 3 min) for release 1.0.
