@@ -8,6 +8,7 @@ module dsb_backlog
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       write,
   input  logic [1:0]                 write_queue,
   input  logic [BODY_BITS-1:0]       write_body,
@@ -58,6 +59,8 @@ module dsb_backlog
 
   dsb_sram_2p u_sram_low (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read),
     .read_address  (read_address),
     .read_data     (read_body[BANK_BITS-1:0]),
@@ -69,6 +72,8 @@ module dsb_backlog
 
   dsb_sram_2p u_sram_high (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read),
     .read_address  (read_address),
     .read_data     (high_read_data),

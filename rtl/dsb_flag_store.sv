@@ -4,6 +4,7 @@ module dsb_flag_store
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [1:0]                   lane_valid,
   input  logic [2*LANE_BITS-1:0]       lane_token,
   input  logic [2*4-1:0]               lane_bank,
@@ -69,6 +70,8 @@ module dsb_flag_store
   // BANKS
   dsb_sram_2p u_bank_0 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[6:0]),
     .read_data     (read_data[63:0]),
@@ -80,6 +83,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_1 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[13:7]),
     .read_data     (read_data[127:64]),
@@ -91,6 +96,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_2 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[2]),
     .read_address  (read_address[20:14]),
     .read_data     (read_data[191:128]),
@@ -102,6 +109,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_3 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[3]),
     .read_address  (read_address[27:21]),
     .read_data     (read_data[255:192]),
@@ -113,6 +122,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_4 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[4]),
     .read_address  (read_address[34:28]),
     .read_data     (read_data[319:256]),
@@ -124,6 +135,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_5 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[5]),
     .read_address  (read_address[41:35]),
     .read_data     (read_data[383:320]),
@@ -135,6 +148,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_6 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[6]),
     .read_address  (read_address[48:42]),
     .read_data     (read_data[447:384]),
@@ -146,6 +161,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_7 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[7]),
     .read_address  (read_address[55:49]),
     .read_data     (read_data[511:448]),
@@ -157,6 +174,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_8 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[8]),
     .read_address  (read_address[62:56]),
     .read_data     (read_data[575:512]),
@@ -168,6 +187,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_9 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[9]),
     .read_address  (read_address[69:63]),
     .read_data     (read_data[639:576]),
@@ -179,6 +200,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_10 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[10]),
     .read_address  (read_address[76:70]),
     .read_data     (read_data[703:640]),
@@ -190,6 +213,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_11 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[11]),
     .read_address  (read_address[83:77]),
     .read_data     (read_data[767:704]),
@@ -201,6 +226,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_12 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[12]),
     .read_address  (read_address[90:84]),
     .read_data     (read_data[831:768]),
@@ -212,6 +239,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_13 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[13]),
     .read_address  (read_address[97:91]),
     .read_data     (read_data[895:832]),
@@ -223,6 +252,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_14 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[14]),
     .read_address  (read_address[104:98]),
     .read_data     (read_data[959:896]),
@@ -234,6 +265,8 @@ module dsb_flag_store
 
   dsb_sram_2p u_bank_15 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .read_enable   (read_enable[15]),
     .read_address  (read_address[111:105]),
     .read_data     (read_data[1023:960]),

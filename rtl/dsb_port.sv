@@ -109,6 +109,7 @@ module dsb_port
   dsb_backlog u_backlog (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .write       (backlog_write),
     .write_queue (command_queue),
     .write_body  (command_body),

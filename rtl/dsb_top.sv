@@ -111,6 +111,7 @@ module dsb_top
   dsb_flag_store u_flag_store (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .lane_valid      (lane_valid),
     .lane_token      (lane_token),
     .lane_bank       (lane_bank),
