@@ -58,37 +58,77 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# MACRO CLOCK PINS
-# The tree builder would put macros on a branch of their own, balanced
-# coarsely against the registers. Their clock pins are taken off the clock
-# before the tree is built and hung on the register tree after it.
-proc take_macro_clock_pins {block clock_net masters pins} {
+# GATED MACRO CLOCKS
+# Each macro clock pin is driven by a clock gate in its SRAM wrapper. The tree
+# builder would put the gates on a branch of their own, balanced coarsely
+# against the registers, so their clock pins are taken off the clock before
+# the tree is built and hung on the register tree after it. A gate is found
+# by its path beside the macro, and the macro pin must be on its output.
+proc gate_output {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$gate getName] has no output"
+}
+
+proc take_gate_clock_pins {block clock_net masters gate_paths} {
   set taken {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $masters} {
       continue
     }
-    foreach pin $pins {
-      set iterm [$inst findITerm $pin]
-      if {[$iterm getNet] ne $clock_net} {
-        error "[$inst getName]/$pin is not on the clock port's net"
+    set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+    dict for {pin gate_path} $gate_paths {
+      set macro_pin [$inst findITerm $pin]
+      set gate [$block findInst $wrapper$gate_path]
+      if {$gate eq "NULL"} {
+        error "no clock gate $wrapper$gate_path for [$inst getName]/$pin"
       }
-      $iterm disconnect
-      lappend taken $iterm
+      if {[$macro_pin getNet] ne [[gate_output $gate] getNet]} {
+        error "[$inst getName]/$pin is not driven by [$gate getName]"
+      }
+      set gate_clock [$gate findITerm CLK]
+      if {[$gate_clock getNet] ne $clock_net} {
+        error "[$gate getName]/CLK is not on the clock port's net"
+      }
+      $gate_clock disconnect
+      lappend taken [list $gate_clock $macro_pin]
     }
   }
   return $taken
 }
 
-# Every macro clock pin (25 fF) gets a buffer of its own just outside its
-# pin edge, fed
-# from the net ahead of the nearest register leaf, so that it sees the delay
-# of one leaf buffer as the registers do. With more levels, the pin is fed
-# from that many buffers further up the tree, and so is clocked earlier.
-proc hang_macro_clock_pins {macro_pins leaves buffer offset_x {levels 1}} {
-  foreach iterm $macro_pins {
-    set inst [$iterm getInst]
-    lassign [pin_centre $iterm] pin_x pin_y
+proc tree_input {driver} {
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "[$driver getName] has no clock input"
+}
+
+proc tree_driver {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    error "[$net getName] has no driving cell above it"
+  }
+  return [$output getInst]
+}
+
+# Every macro clock pin gets a buffer of its own just outside its pin edge,
+# driven by its gate, which stands beside it. Without the gate the pin was fed
+# from the net that many levels above the nearest register leaf. The gate
+# takes one stage more, so it is fed from one level higher, and its buffer
+# is sized later to bring the pin back to its former arrival.
+proc hang_gated_macro_clocks {gated leaves buffer offset_x levels} {
+  set hung {}
+  foreach entry $gated {
+    lassign $entry gate_clock macro_pin
+    set gate [$gate_clock getInst]
+    set inst [$macro_pin getInst]
+    lassign [pin_centre $macro_pin] pin_x pin_y
     set best {}
     set best_distance 1e30
     foreach leaf $leaves {
@@ -104,28 +144,81 @@ proc hang_macro_clock_pins {macro_pins leaves buffer offset_x {levels 1}} {
       error "no register leaf for [$inst getName]"
     }
     lassign $best leaf_net driver
-    for {set level 0} {$level < $levels} {incr level} {
-      set feed_net NULL
-      foreach driver_pin [$driver getITerms] {
-        if {[$driver_pin isInputSignal]} {
-          set feed_net [$driver_pin getNet]
-        }
-      }
-      if {$level + 1 < $levels} {
-        set driver [[$feed_net getFirstOutput] getInst]
-      }
+    set feed_sink [tree_input $driver]
+    for {set level 1} {$level < $levels} {incr level} {
+      set feed_sink [tree_input [tree_driver [$feed_sink getNet]]]
     }
-    $iterm connect $feed_net
-    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set gate_net [[tree_input [tree_driver [$feed_sink getNet]]] getNet]
+    $gate_clock connect $gate_net
+
+    set pin_name [$inst getName]/[[$macro_pin getMTerm] getName]
     set name [string map {. _ / _} $pin_name]
     set macro_box [$inst getBBox]
+    set side 1
     if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0} {
-      set offset_x [expr {-$offset_x}]
+      set side -1
     }
-    set location [list [expr {[microns [expr {round($pin_x)}]] + $offset_x}] [microns [expr {round($pin_y)}]]]
-    insert_buffer -buffer_cell $buffer -load_pins [list $pin_name] -location $location \
+    set buffer_x [expr {[microns [expr {round($pin_x)}]] + $side * $offset_x}]
+    set buffer_y [microns [expr {round($pin_y)}]]
+    insert_buffer -buffer_cell $buffer -load_pins [list $pin_name] -location [list $buffer_x $buffer_y] \
       -buffer_name $name -net_name $name
-    puts [format "CTS %s beside leaf %s, fed from %s, %.1f um from its driver" $pin_name \
-      [$leaf_net getName] [$feed_net getName] [microns [expr {round($best_distance)}]]]
+    set gate_x [expr {$buffer_x + $side * 2.0}]
+    $gate setLocation [dbu $gate_x] [dbu $buffer_y]
+    $gate setPlacementStatus PLACED
+
+    set pin_buffer [[[$macro_pin getNet] getFirstOutput] getInst]
+    set feed_pin [[$feed_sink getInst] getName]/[[$feed_sink getMTerm] getName]
+    lappend hung [list [$pin_buffer getName] $pin_name $feed_pin]
+    puts [format "CTS %s gated by %s on %s, beside leaf %s, %.1f um from its driver" $pin_name \
+      [$gate getName] [$gate_net getName] [$leaf_net getName] [microns [expr {round($best_distance)}]]]
   }
+  return $hung
+}
+
+# Each macro buffer is sized so that its pin is clocked as it was before the
+# gate: at the arrival of its old feed net plus one buffer stage into the
+# pin. Every candidate is tried on all pins at once, since the pins are far
+# apart, and each pin keeps the one nearest its target.
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc size_macro_clock_buffers {hung candidates} {
+  estimate_parasitics -placement
+  set targets {}
+  foreach entry $hung {
+    lassign $entry buffer pin feed_pin
+    set stage [expr {[clock_arrival $pin] - [clock_arrival $buffer/A]}]
+    dict set targets $buffer [expr {[clock_arrival $feed_pin] + $stage}]
+  }
+
+  set arrivals {}
+  foreach cell $candidates {
+    foreach entry $hung {
+      replace_cell [get_cells [lindex $entry 0]] $cell
+    }
+    estimate_parasitics -placement
+    foreach entry $hung {
+      lassign $entry buffer pin
+      dict set arrivals $buffer $cell [clock_arrival $pin]
+    }
+  }
+
+  foreach entry $hung {
+    lassign $entry buffer pin
+    set target [dict get $targets $buffer]
+    set best_cell {}
+    set best_error 1e30
+    foreach cell $candidates {
+      set error [expr {abs([dict get $arrivals $buffer $cell] - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_cell $cell
+      }
+    }
+    replace_cell [get_cells $buffer] $best_cell
+    puts [format "CTS %s buffer %s, target %.1f, arrival %.1f" $pin $best_cell $target \
+      [dict get $arrivals $buffer $best_cell]]
+  }
+  estimate_parasitics -placement
 }

@@ -12,10 +12,10 @@ set_wire_rc -clock -layer $clock_estimate_layer
 
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
+# MACRO CLOCK GATES
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins [take_macro_clock_pins $block $clock_net [list $macro_master] $macro_clock_pins]
-puts "CTS [llength $macro_pins] macro clock pins taken off the tree"
+set macro_gates [take_gate_clock_pins $block $clock_net [list $macro_master] $macro_clock_gates]
+puts "CTS [llength $macro_gates] gated macro clock pins, their gates taken off the tree"
 
 # TREE
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
@@ -25,7 +25,13 @@ report_cts
 # MACRO CLOCK BUFFERS
 set leaves [register_leaves $clock_net]
 puts "CTS [llength $leaves] register leaf nets without clock gates"
-hang_macro_clock_pins $macro_pins $leaves $clock_buffer [expr {$macro_halo_x + 0.5}]
+set hung [hang_gated_macro_clocks $macro_gates $leaves $clock_buffer [expr {$macro_halo_x + 0.5}] $macro_clock_levels]
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+set_wire_rc -clock -layer $clock_estimate_layer
+set_propagated_clock [all_clocks]
+size_macro_clock_buffers $hung $macro_clock_buffers
 
 detailed_placement
 

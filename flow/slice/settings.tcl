@@ -49,7 +49,9 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_estimate_layer M5         ;# clock wires run on M4 to M6, so M5 prices them
 set clock_max_skew 30
 set clock_max_sink_slew 60
-set macro_clock_pins {wclk rclk}
+set macro_clock_gates {rclk u_read_clock_gate.u_icg wclk u_write_clock_gate.u_icg}
+set macro_clock_levels 1            ;# levels above the nearest register leaf, gate one more
+set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set hold_margin 20                  ;# the slice reads 4 to 6 ps worse in flat timing
 
 # ROUTING

@@ -12,10 +12,10 @@ set_wire_rc -clock -layer $clock_estimate_layer
 
 set block [ord::get_db_block]
 
-# BANK CLOCK PINS
+# BANK CLOCK GATES
 set clock_net [[$block findBTerm clk] getNet]
-set bank_pins [take_macro_clock_pins $block $clock_net [list $bank_master] $bank_clock_pins]
-puts "CTS [llength $bank_pins] bank clock pins taken off the tree"
+set bank_gates [take_gate_clock_pins $block $clock_net [list $bank_master] $bank_clock_gates]
+puts "CTS [llength $bank_gates] gated bank clock pins, their gates taken off the tree"
 
 # TREE
 # The slices' views give the insertion of their own trees, so the builder
@@ -27,7 +27,13 @@ report_cts
 # BANK CLOCK BUFFERS
 set leaves [register_leaves $clock_net]
 puts "CTS [llength $leaves] register leaf nets without clock gates"
-hang_macro_clock_pins $bank_pins $leaves $clock_buffer [expr {$macro_halo + 0.5}] $bank_clock_levels
+set hung [hang_gated_macro_clocks $bank_gates $leaves $clock_buffer [expr {$macro_halo + 0.5}] $bank_clock_levels]
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC) func
+set_wire_rc -clock -layer $clock_estimate_layer
+set_propagated_clock [all_clocks]
+size_macro_clock_buffers $hung $bank_clock_buffers
 
 # SLICE CLOCK DELAY
 # The clock enters at the south-west corner, so the tree reaches the southern
