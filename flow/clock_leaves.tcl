@@ -148,7 +148,16 @@ proc hang_gated_macro_clocks {gated leaves buffer offset_x levels} {
     for {set level 1} {$level < $levels} {incr level} {
       set feed_sink [tree_input [tree_driver [$feed_sink getNet]]]
     }
-    set gate_net [[tree_input [tree_driver [$feed_sink getNet]]] getNet]
+    set gate_nets {}
+    set net [$feed_sink getNet]
+    while {[llength $gate_nets] < 3 && [$net getFirstOutput] ne "NULL"} {
+      set net [[tree_input [tree_driver $net]] getNet]
+      lappend gate_nets $net
+    }
+    if {$gate_nets eq {}} {
+      error "no tree net above [$feed_sink getNet] for [$gate getName]"
+    }
+    set gate_net [lindex $gate_nets 0]
     $gate_clock connect $gate_net
 
     set pin_name [$inst getName]/[[$macro_pin getMTerm] getName]
@@ -168,7 +177,7 @@ proc hang_gated_macro_clocks {gated leaves buffer offset_x levels} {
 
     set pin_buffer [[[$macro_pin getNet] getFirstOutput] getInst]
     set feed_pin [[$feed_sink getInst] getName]/[[$feed_sink getMTerm] getName]
-    lappend hung [list [$pin_buffer getName] $pin_name $feed_pin]
+    lappend hung [list [$pin_buffer getName] $pin_name $feed_pin $gate_clock [lrange $gate_nets 1 end] {}]
     puts [format "CTS %s gated by %s on %s, beside leaf %s, %.1f um from its driver" $pin_name \
       [$gate getName] [$gate_net getName] [$leaf_net getName] [microns [expr {round($best_distance)}]]]
   }
@@ -178,12 +187,14 @@ proc hang_gated_macro_clocks {gated leaves buffer offset_x levels} {
 # Each macro buffer is sized so that its pin is clocked as it was before the
 # gate: at the arrival of its old feed net plus one buffer stage into the
 # pin. Every candidate is tried on all pins at once, since the pins are far
-# apart, and each pin keeps the one nearest its target.
+# apart, and each pin keeps the one nearest its target. A pin that is still
+# later than the tolerance with its fastest buffer has its gate moved one
+# level further up, at most twice, and back where that overshoots further.
 proc clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-proc size_macro_clock_buffers {hung candidates} {
+proc size_macro_clock_buffers {hung candidates tolerance} {
   estimate_parasitics -placement
   set targets {}
   foreach entry $hung {
@@ -192,33 +203,58 @@ proc size_macro_clock_buffers {hung candidates} {
     dict set targets $buffer [expr {[clock_arrival $feed_pin] + $stage}]
   }
 
-  set arrivals {}
-  foreach cell $candidates {
-    foreach entry $hung {
-      replace_cell [get_cells [lindex $entry 0]] $cell
-    }
-    estimate_parasitics -placement
-    foreach entry $hung {
-      lassign $entry buffer pin
-      dict set arrivals $buffer $cell [clock_arrival $pin]
-    }
-  }
-
-  foreach entry $hung {
-    lassign $entry buffer pin
-    set target [dict get $targets $buffer]
-    set best_cell {}
-    set best_error 1e30
+  set pending $hung
+  while {$pending ne {}} {
+    set arrivals {}
     foreach cell $candidates {
-      set error [expr {abs([dict get $arrivals $buffer $cell] - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best_cell $cell
+      foreach entry $pending {
+        replace_cell [get_cells [lindex $entry 0]] $cell
+      }
+      estimate_parasitics -placement
+      foreach entry $pending {
+        lassign $entry buffer pin
+        dict set arrivals $buffer $cell [clock_arrival $pin]
       }
     }
-    replace_cell [get_cells $buffer] $best_cell
-    puts [format "CTS %s buffer %s, target %.1f, arrival %.1f" $pin $best_cell $target \
-      [dict get $arrivals $buffer $best_cell]]
+
+    set late {}
+    foreach entry $pending {
+      lassign $entry buffer pin feed_pin gate_clock higher_nets before
+      set target [dict get $targets $buffer]
+      set best_cell {}
+      set best_error 1e30
+      foreach cell $candidates {
+        set error [expr {[dict get $arrivals $buffer $cell] - $target}]
+        if {abs($error) < abs($best_error)} {
+          set best_error $error
+          set best_cell $cell
+        }
+      }
+      # A move that overshoots further than the pin was late goes back.
+      if {$before ne {}} {
+        lassign $before lower_net lower_cell lower_error
+        if {abs($lower_error) < abs($best_error)} {
+          $gate_clock disconnect
+          $gate_clock connect $lower_net
+          set best_cell $lower_cell
+          set best_error $lower_error
+          set higher_nets {}
+          puts [format "CTS %s gate back on %s" $pin [$lower_net getName]]
+        }
+      }
+      replace_cell [get_cells $buffer] $best_cell
+      if {$best_error > $tolerance && $higher_nets ne {}} {
+        set lower_net [$gate_clock getNet]
+        set higher_nets [lassign $higher_nets net]
+        $gate_clock disconnect
+        $gate_clock connect $net
+        puts [format "CTS %s %.1f ps late with %s, its gate moves up to %s" $pin $best_error $best_cell [$net getName]]
+        lappend late [list $buffer $pin $feed_pin $gate_clock $higher_nets [list $lower_net $best_cell $best_error]]
+        continue
+      }
+      puts [format "CTS %s buffer %s, target %.1f, arrival %.1f" $pin $best_cell $target [expr {$target + $best_error}]]
+    }
+    set pending $late
   }
   estimate_parasitics -placement
 }

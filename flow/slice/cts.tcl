@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC) func
 set_wire_rc -clock -layer $clock_estimate_layer
 set_propagated_clock [all_clocks]
-size_macro_clock_buffers $hung $macro_clock_buffers
+size_macro_clock_buffers $hung $macro_clock_buffers $macro_clock_tolerance
 
 detailed_placement
 

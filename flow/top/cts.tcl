@@ -33,7 +33,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC) func
 set_wire_rc -clock -layer $clock_estimate_layer
 set_propagated_clock [all_clocks]
-size_macro_clock_buffers $hung $bank_clock_buffers
+size_macro_clock_buffers $hung $bank_clock_buffers $bank_clock_tolerance
 
 # SLICE CLOCK DELAY
 # The clock enters at the south-west corner, so the tree reaches the southern
