@@ -1,4 +1,5 @@
 import argparse
+import csv
 import fnmatch
 import re
 import sys
@@ -14,6 +15,11 @@ SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 LEVELS = ["all", "top", "crossing"] + [f"inside_{slice}" for slice in SLICES]
 LATENCY_GROUPS = [("top", "registers"), ("top", "banks"), ("slices", "registers")] + [
     (slice, kind) for slice in SLICES for kind in ("registers", "macros")]
+
+# Every macro clock pin, 32 at the top and 8 in each slice, is driven by its
+# own clock gate.
+MACRO_CLOCK_PINS = 64
+GATE_SLACK_COLUMN = {"slow": "setup_slack_ps", "fast": "hold_slack_ps"}
 
 INSERTION_LIMIT = 650.0
 SKEW_LIMIT = 120.0
@@ -164,6 +170,39 @@ def single(found, kind, path, check):
         check.fail(f"{path.name}: {len(rows)} '{kind}' lines, expected one")
         return None
     return rows[0]
+
+
+def check_macro_gates(path, corner, mode, check, table):
+    """Every macro clock pin has its gate, and the gate's enable meets its check."""
+    name = path.name
+    if not path.is_file():
+        check.fail(f"{name}: table missing")
+        return
+    try:
+        rows = list(csv.DictReader(path.read_text().splitlines()))
+    except csv.Error as error:
+        check.fail(f"{name}: unreadable: {error}")
+        return
+    check.judge(len(rows) == MACRO_CLOCK_PINS, f"{name}: {len(rows)} macro clock pins, {MACRO_CLOCK_PINS} expected")
+    ungated = [row["pin"] for row in rows if row.get("gate") in (None, "", "none")]
+    check.judge(not ungated, f"{name}: {len(ungated)} macro clock pins without a gate {' '.join(ungated[:4])}")
+    column = GATE_SLACK_COLUMN.get(corner)
+    if column is None or mode != "func":
+        return
+    worst = None
+    for row in rows:
+        if row["pin"] in ungated:
+            continue
+        try:
+            slack = float(row[column])
+        except (KeyError, TypeError, ValueError):
+            check.fail(f"{name}: no {column} for {row['pin']}")
+            continue
+        if worst is None or slack < worst[0]:
+            worst = (slack, row["gate"])
+    if worst is not None:
+        check.judge(worst[0] >= 0.0, f"{name}: worst gate enable {column} {worst[0]:.1f} at {worst[1]}")
+        table["gates"][f"{corner} {mode}"] = f"{column} {worst[0]:.1f} at {worst[1]}"
 
 
 def check_flat_report(path, corner, mode, args, config, ports, allowed, check, table):
@@ -365,6 +404,10 @@ def summary(table):
             lines.append(f"{corner:8} insertion {insertion:.1f} (limit {INSERTION_LIMIT:.0f}), "
                          f"skew {skew:.1f} (limit {SKEW_LIMIT:.0f})")
 
+    lines += ["", "MACRO CLOCK GATES: worst enable slack (ps)"]
+    for session, text in table["gates"].items():
+        lines.append(f"{session:12} {text}")
+
     lines += ["", "PARTITION BUDGETS: worst pin of each port group, outside / share, margin (ps)"]
     for corner, mode, side in (("slow", "func", "max"), ("slow", "shift", "max"),
                                ("slow", "func", "min"), ("fast", "func", "min")):
@@ -391,7 +434,7 @@ def main():
     args = parser.parse_args()
 
     check = Check(read_pending(args.pending))
-    table = {name: {} for name in ("slack", "latency", "insertion", "skew", "budget", "alone")}
+    table = {name: {} for name in ("slack", "latency", "insertion", "skew", "budget", "alone", "gates")}
     try:
         config = tomllib.loads(Path(args.toml).read_text())
         ports = slice_ports(args.inputs[2])
@@ -403,6 +446,7 @@ def main():
 
     for corner, mode in FLAT_SESSIONS:
         check_flat_report(args.dir / f"{corner}_{mode}.rpt", corner, mode, args, config, ports, allowed, check, table)
+        check_macro_gates(args.dir / f"{corner}_{mode}_macro_gates.csv", corner, mode, check, table)
     for corner, mode in ALONE_SESSIONS:
         check_alone_report(args.dir / f"alone_{corner}_{mode}.rpt", corner, mode, args, check, table)
 

@@ -182,6 +182,40 @@ foreach entry $clock_pins {
   dict lappend arrivals [place_of $pin],$kind [list $early $late [expr {($early + $late) / 2.0}] [get_full_name $pin]]
 }
 
+# Each macro clock pin's arrivals go to a table of their own, so that a
+# later build can be compared with this one pin by pin.
+set macro_file [open [file rootname $::env(FLAT_REPORT)]_macro_clocks.csv w]
+puts $macro_file "pin,early_ps,late_ps"
+foreach entry [lsort -index 3 [concat {*}[lmap place [concat top $slices] {
+  expr {[dict exists $arrivals $place,macros] ? [dict get $arrivals $place,macros] : {}}
+}]]] {
+  lassign $entry early late middle name
+  puts $macro_file [format "%s,%.1f,%.1f" $name $early $late]
+}
+close $macro_file
+
+# Every macro clock pin is driven by a clock gate through one buffer. Each
+# gate's enable slack goes to a table, with the macro pin that it clocks.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set gate_file [open [file rootname $::env(FLAT_REPORT)]_macro_gates.csv w]
+puts $gate_file "pin,gate,setup_slack_ps,hold_slack_ps"
+foreach entry [lsort -index 3 [concat {*}[lmap place [concat top $slices] {
+  expr {[dict exists $arrivals $place,macros] ? [dict get $arrivals $place,macros] : {}}
+}]]] {
+  set name [lindex $entry 3]
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]]
+  set gate_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+  set gate [get_cells -of_objects [get_pins -of_objects $gate_net -filter "direction == output"]]
+  if {[get_property $gate ref_name] ne $clock_gate_cell} {
+    puts $gate_file "$name,none,,"
+    continue
+  }
+  set enable [get_pins [get_full_name $gate]/ENA]
+  puts $gate_file [format "%s,%s,%.1f,%.1f" $name [get_full_name $gate] \
+    [get_property $enable slack_max] [get_property $enable slack_min]]
+}
+close $gate_file
+
 proc summary {entries} {
   set middles [lmap entry $entries {lindex $entry 2}]
   set early [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 0}]]

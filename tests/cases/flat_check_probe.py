@@ -92,6 +92,12 @@ DOCTORED = [
     ("other_inputs", "typical_func.rpt", lambda p: edit(p, r" top_spef \S+", " top_spef build/top/3_place.spef"),
      "build/top/3_place.spef"),
     ("report_missing", "fast_shift.rpt", lambda p: p.unlink(), "fast_shift.rpt: report missing"),
+    ("macro_gate_missing", "slow_func_macro_gates.csv",
+     lambda p: edit(p, r"^(u_flag_store\.u_bank_3\.u_macro/rclk),[^,]*,[^,]*,[^,]*$", r"\1,none,,"),
+     "macro clock pins without a gate u_flag_store.u_bank_3.u_macro/rclk"),
+    ("macro_gate_late", "slow_func_macro_gates.csv",
+     lambda p: edit(p, r"^(u_slice1/\S+/wclk,[^,]+),[^,]+,", r"\1,-2.5,"),
+     "worst gate enable setup_slack_ps -2.5"),
     ("alone_slack_missing", "alone_fast_func.rpt", lambda p: edit(p, r"^slack hold inside .*\n", ""),
      "no hold slack inside the slice alone"),
 ]
@@ -101,7 +107,7 @@ def copy_reports(source, target):
     if target.exists():
         shutil.rmtree(target)
     target.mkdir(parents=True)
-    for report in source.glob("*.rpt"):
+    for report in list(source.glob("*.rpt")) + list(source.glob("*_macro_gates.csv")):
         if report.name != "check.rpt":
             shutil.copy(report, target)
 
