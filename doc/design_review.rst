@@ -252,6 +252,70 @@ Later changes
        run with reset pulses at depths 6 and 14, the reference model counting
        transfers only with ``rst_n`` high
 
+Memory clock gating
+-------------------
+
+The plan to gate the register files' clocks (release 1.1) was worked through
+in the same way, with the released RTL and tree scripts at hand, looking for
+what would make the gating fail or break the released design. P1 to P4 are
+what it found. The plan's Power and Clock sections carry every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - The tree scripts took the macro clock pins off ``clk`` by pin and hung
+       them on the register tree. With a gate in front, that take stops on a
+       pin that is no longer on ``clk``, and without the check the pin goes
+       back on the ungated tree, so the gate drives nothing and equivalence
+       fails.
+     - high
+     - The macro pins stay on their gates' outputs. The scripts find each
+       gate by its instance path beside the macro, check that the macro pin
+       is on the gate's output, and take and hang the gate's clock pin. The
+       existing gates are left as they were.
+     - r15: equivalence of both routed netlists with the RTL, flat check
+       counting 64 macro clock pins each behind its gate
+   * - P2
+     - ``ICGx1`` driving one 23 fF macro pin rises in about 330 ps at SS, far
+       over the tree's slew limit. The gate cell is fixed by the wrapper and
+       the bench's model, and the tree builder may leave a net of one sink
+       unbuffered.
+     - high
+     - A clock buffer on each gated net beside the macro pin, as each pin had
+       before. The gate stays ``ICGx1``.
+     - r15 and r16: sign-off ``clocks`` and ``electrical`` at both levels
+   * - P3
+     - A gate stage adds 35 to 55 ps at SS. Hung where the pins hung before,
+       every macro clock would arrive that much later, with 48.5 ps of
+       insertion headroom. The response budget (620.8 of 680 ps) would lose
+       it, and the banks' hold would move at FF.
+     - high
+     - The gate hangs one level higher than the pin did, and the buffer
+       after it is sized per pin to the pin's former arrival. A pin still
+       late by more than 5 ps has its gate moved up once more. The slice's
+       script has the same levels setting as the top's.
+     - r15: flat timing, macro pin arrivals against release 1.0 at SS and
+       FF, insertion, skew, response budget in all four placements, bank
+       hold at FF
+   * - P4
+     - An enable predicted a cycle early from a register that resets to 0
+       holds ``wclk`` while the reset sweep writes row 0, during reset and in
+       the cycle after it. Row 0 then keeps flags from before the reset.
+     - medium
+     - Each gate takes the same-cycle enable that the macro samples, which
+       already comes from registers through a decode. The gate's assertion
+       is armed through reset.
+     - reset runs of the bench, unchanged; the gate assertions in every
+       bench run; a copy gated by a registered enable fails them in all 12
+       runs (r15)
+
 Open points
 -----------
 

@@ -460,9 +460,20 @@ registers launch with the top's flip-flops.
 With the slice clock pins at 55.3 um above the slice's south edge, the trunk is
 about 360 um and each branch about 116 um. The tree builder reads the slices'
 insertion from their timing views and reaches the slice clock pins that much
-earlier than the top's registers. The banks' clock pins are taken off the
-clock before the tree is built and hung two levels up the register tree
-after it.
+earlier than the top's registers.
+
+Every macro clock pin, ``rclk`` and ``wclk`` of the 16 banks and of each
+slice's 4 backlog macros, is driven by its own clock gate in the SRAM wrapper
+(Power). The gates' clock pins are taken off the clock before the tree is
+built, found by their instance path beside each macro, and hung on the
+register tree after it. Each gate hangs one level above the net that fed the
+macro pin in release 1.0 (two levels above the nearest register leaf for a
+bank, one for a backlog macro, plus one), and a clock buffer beside the
+macro pin, driven by the gate, is sized per pin among ``BUFx2`` to ``BUFx24``
+so that the pin keeps its release 1.0 arrival in the estimate. A pin still
+more than 5 ps late with its fastest buffer has its gate moved up one more
+level, and back where that overshoots further. ``ICGx1`` alone would drive a
+macro pin with a rise of about 330 ps at SS.
 
 The clock enters at the south-west corner, so the tree reaches the southern
 slices' clock pins 10 to 16 ps ahead of the northern ones in the estimate
@@ -974,3 +985,11 @@ assertions armed on the first low cycle (r09). Commit 61b36c1 arms them after
 ``CHECK_ARM_CYCLES`` (5) low cycles in a row, the least reset at power-up that
 the interface specification allows. Only the assertions read the new
 variables, and the slice's synthesized netlist is unchanged by it.
+
+Two changes for release 1.1 came from sign-off's power report (r14, r15).
+Commit 9544658 gates each register-file macro's read and write clocks by the
+enables that the macro already samples, because the macros' clock pins drew
+193.5 of 366.9 mW while the banks take 5.24 accesses a cycle. Commit a63b40c
+gates an empty window entry's pending bits and lookup flag, which were
+clocked in every cycle and drew 3.3 mW of each slice's logic. Neither changes
+what is seen at the ports, and the bench passes unchanged.
