@@ -28,6 +28,7 @@ module dsb_slice (
   logic [1:0]                  lane_valid_q [PORTS_PER_SLICE];
   logic [2*LANE_BITS-1:0]      lane_token_q [PORTS_PER_SLICE];
   logic                        cmd_valid_q;
+  logic                        cmd_clk;
   logic                        cmd_kind_q;
   logic                        cmd_port_q;
   logic [1:0]                  cmd_queue_q;
@@ -81,6 +82,22 @@ module dsb_slice (
   // Bits 126:125 name the slice, which the issue word takes from slice_id.
   always_ff @(posedge clk) begin
     slice_id_q <= slice_id;
+  end
+
+  // The command register is read only in the cycle after cmd_valid, through
+  // command_valid and config_valid, so its clock runs only when a command
+  // arrives. The top drives one command bus to all four slices and it changes
+  // with every command, while a slice's own cmd_valid is high in 22.5% of the
+  // workload's cycles (run r15): copied in every cycle, it toggled the write
+  // data of all 104 window entries.
+  dsb_clock_gate u_command_clock_gate (
+    .clk         (clk),
+    .enable      (cmd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
     cmd_kind_q <= cmd_data[KIND_BIT];
     cmd_port_q <= cmd_data[QUEUE_LSB + 2];
     cmd_queue_q <= cmd_data[QUEUE_LSB +: 2];
@@ -169,5 +186,40 @@ module dsb_slice (
   // SCAN
   // The chains are stitched after placement.
   assign scan_out = '0;
+
+  // CHECKS
+  // A command must load the command register on the edge that samples its
+  // cmd_valid, and with scan_en low no other edge may reach the register. The
+  // gated edges are counted and compared one edge later. The checks wait for
+  // the first full reset, CHECK_ARM_CYCLES low in a row, and stay armed while
+  // reset is low. Only the assertions read these variables.
+  bit reset_seen = 1'b0;
+  int unsigned reset_low_cycles = 0;
+  int unsigned command_edges = 0;
+  int unsigned command_edges_before = 0;
+  bit command_valid_before = 1'b0;
+  bit scan_en_before = 1'b0;
+
+  always @(posedge cmd_clk) begin
+    command_edges <= command_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_low_cycles <= 0;
+    end else begin
+      reset_low_cycles <= reset_low_cycles + 1;
+      if (reset_low_cycles + 1 >= CHECK_ARM_CYCLES) begin
+        reset_seen <= 1'b1;
+      end
+    end
+    if (reset_seen) begin
+      assert (!command_valid_before || (command_edges != command_edges_before));
+      assert (command_valid_before || scan_en_before || (command_edges == command_edges_before));
+    end
+    command_valid_before <= cmd_valid;
+    scan_en_before <= scan_en;
+    command_edges_before <= command_edges;
+  end
 
 endmodule
