@@ -3,6 +3,7 @@ source $stage_dir/../common.tcl
 source $stage_dir/settings.tcl
 source $stage_dir/../reports.tcl
 source $stage_dir/../clock_leaves.tcl
+source $stage_dir/bank_clocks.tcl
 
 read_level_libs {slow fast}
 read_db $results_dir/3_place.odb
@@ -33,6 +34,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC) func
 set_wire_rc -clock -layer $clock_estimate_layer
 set_propagated_clock [all_clocks]
+set hung [feed_bank_gates $hung $bank_clock_feed]
 size_macro_clock_buffers $hung $bank_clock_buffers $bank_clock_tolerance
 
 # SLICE CLOCK DELAY

@@ -72,7 +72,8 @@ set clock_routing_layers M4-M6
 set clock_max_skew 30
 set clock_max_sink_slew 60
 set bank_clock_gates {rclk u_read_clock_gate.u_icg wclk u_write_clock_gate.u_icg}
-set bank_clock_levels 2             ;# levels above the nearest register leaf, gate one more
+set bank_clock_levels 3             ;# levels above the nearest register leaf, gate one more
+set bank_clock_feed BUFx8_ASAP7_75t_L ;# one a bank, beside the driver of the gates' net
 set bank_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set bank_clock_tolerance 5           ;# ps a macro pin may run late of its former arrival
 set slice_clock_delay_cell BUFx4_ASAP7_75t_L
