@@ -62,6 +62,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 set die_width [snap [expr {$core_width + 2 * $core_margin}] $die_width_step]
 set die_height [snap [expr {$core_height + 2 * $core_margin}] $die_height_step]
+puts [format "OUTLINE derived die %.3f x %.3f um" $die_width $die_height]
+
+# The outline was frozen with the RTL, and the top's floorplan and the
+# specification's area goal count on it. The derivation above only reports
+# what the netlist would ask for: release 1.1's clock gates add 64 um2 of
+# cells, which the derivation would round up to one more width step.
+lassign $die_outline die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "OUTLINE frozen die %.3f x %.3f um, %.1f%% of the core for cells, taps and macros" \
+  $die_width $die_height [expr {100.0 * $total_area / ($core_width * $core_height)}]]
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
 

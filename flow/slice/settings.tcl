@@ -4,6 +4,7 @@ set aspect_ratio 1.7                ;# width over height of the first 170 x 100 
 set core_margin 1.08                ;# 20 sites and 4 rows between die and core
 set die_width_step 0.432            ;# a multiple of both the site width and the M5 pitch
 set die_height_step 0.54            ;# two rows
+set die_outline {186.624 110.700}  ;# frozen with the RTL at 44cd275 (doc/plan.rst)
 set tap_distance 25
 
 # MACROS
