@@ -280,8 +280,8 @@ what it found. The plan's Power and Clock sections carry every fix.
        gate by its instance path beside the macro, check that the macro pin
        is on the gate's output, and take and hang the gate's clock pin. The
        existing gates are left as they were.
-     - r15: equivalence of both routed netlists with the RTL, flat check
-       counting 64 macro clock pins each behind its gate
+     - r15 and r16: equivalence of both routed netlists with the RTL, flat
+       check counting 64 macro clock pins each behind its gate
    * - P2
      - ``ICGx1`` driving one 23 fF macro pin rises in about 330 ps at SS, far
        over the tree's slew limit. The gate cell is fixed by the wrapper and
@@ -300,10 +300,14 @@ what it found. The plan's Power and Clock sections carry every fix.
      - The gate hangs one level higher than the pin did, and the buffer
        after it is sized per pin to the pin's former arrival. A pin still
        late by more than 5 ps has its gate moved up once more. The slice's
-       script has the same levels setting as the top's.
-     - r15: flat timing, macro pin arrivals against release 1.0 at SS and
-       FF, insertion, skew, response budget in all four placements, bank
-       hold at FF
+       script has the same levels setting as the top's. At the top the
+       bank gates hang behind a feed buffer each, one level higher again,
+       since 32 gates hung straight on two tree nets slowed the registers
+       below them (r16).
+     - r15 and r16: flat timing, macro pin arrivals against release 1.0 at
+       SS and FF, insertion, skew, response budget in all four placements,
+       bank hold at FF. The band of a few ps is not held (r16: -53.2 to
+       +52.6 ps at the banks); what it protects is met
    * - P4
      - An enable predicted a cycle early from a register that resets to 0
        holds ``wclk`` while the reset sweep writes row 0, during reset and in

@@ -8,7 +8,9 @@ derived in the Plan. The ports and their formats are the Interface note's
 (section Top-level ports), and the floorplan, clocking and budgets behind them
 are in the Plan.
 
-Figures below come from the layout of r11 unless another run is named. Each
+Figures below come from the layout of r11 (release 1.0) unless another run is
+named. The clock, the port budgets' margins, the drop and the power were
+measured again on release 1.1's layout (r16); the others were not. Each
 figure names its run, and ``runs/`` holds the records.
 
 Hand-off package
@@ -194,25 +196,44 @@ specification allows at most 650 ps of insertion from that pin to any register
 or macro clock pin of either level, with at most 120 ps of skew, and the
 neighbours are clocked on that understanding.
 
-.. list-table:: Clock at the ``clk`` pin, flat timing of both levels (r11)
+.. list-table:: Clock at the ``clk`` pin, flat timing of both levels (release 1.1, r16)
    :header-rows: 1
 
    * - corner
      - insertion, latest
      - skew over both levels
      - mean arrival at the top's registers
+     - release 1.0 (r11)
    * - SS
-     - 601.5 ps
-     - 68.8 ps
+     - 623.4 ps
+     - 55.6 ps
+     - 539.6 ps
      - 519.2 ps
    * - TT
-     - 456.1 ps
-     - 50.9 ps
+     - 469.2 ps
+     - 47.6 ps
+     - 406.4 ps
      - 391.9 ps
    * - FF
-     - 378.0 ps
-     - 46.4 ps
+     - 382.5 ps
+     - 45.3 ps
+     - 331.0 ps
      - 319.9 ps
+
+The mean arrival at the top's registers is 20.4 ps later at SS than in
+release 1.0 (14.5 ps at TT, 11.1 ps at FF), because the tree was rebuilt
+around the new clock gates. A neighbour clocked to match release 1.0 must
+move by that much.
+
+Every register-file macro clock pin, ``rclk`` and ``wclk`` of each bank and
+backlog macro, is driven by a clock gate (``ICGx1``) in the SRAM wrapper
+through one clock buffer beside the pin. The gate's enable is the macro's
+same-cycle read or write enable, and ``scan_en`` holds it open in ``shift``.
+A backlog macro's gate hangs one level above the net that fed its pin in
+release 1.0. A bank's two gates hang three levels above the nearest register
+leaf, behind a ``BUFx8`` of their own beside that net's driver. The flat check
+holds every gate's enable to setup at SS and hold at FF (62.3 ps and 152.4 ps
+at worst, r16).
 
 Insertion is the latest late arrival at any clock pin, macros included. Skew
 is the spread of the registers' arrivals midway between early and late. The
@@ -271,9 +292,10 @@ edge. The issue ports carry 30 fF, the other outputs 4 fF.
 
 Flat timing measures what the top takes of each share in every placement
 (``timing/flat_*_ports.rpt``) and ``timing/flat_check.rpt`` holds it to the
-budgets. In r11 every port group meets its share in all four placements, by
-34.1 ps at least, and every hold requirement by 7.0 ps at least (the
-responses of ``u_slice2`` at FF).
+budgets. In release 1.1 (r16) every port group meets its share in all four
+placements, by 17.1 ps at least (the issue data of ``u_slice2`` at SS), and
+every hold requirement by 24.3 ps at least (the responses of ``u_slice3`` at
+FF). In release 1.0 (r11) the figures were 34.1 ps and 7.0 ps.
 
 The slice's slow Liberty view (``dsb_slice_ss.lib``) is a budgeted view. Each
 input's setup arc is raised by that input's slack at its budget plus 20 ps,
@@ -311,7 +333,7 @@ points.
 Drop at each level
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Sign-off's static drop (r11)
+.. list-table:: Sign-off's static drop (release 1.1, r16; release 1.0 in brackets, r11)
    :header-rows: 1
 
    * - level
@@ -320,16 +342,25 @@ Drop at each level
      - ``VSS``
    * - slice, fed over its M6 pins
      - 0.5%
-     - 0.252%
-     - 0.304%
+     - 0.193% (0.252%)
+     - 0.192% (0.304%)
    * - top, at its feed points
      - 2.5%
-     - 2.041%
-     - 2.229%
+     - 0.847% (2.041%)
+     - 0.925% (2.229%)
    * - both
      - 3%
-     - 2.293%
-     - 2.533%
+     - 1.040% (2.293%)
+     - 1.117% (2.533%)
+
+Power draw
+~~~~~~~~~~
+
+Sign-off's ``power`` check on the bench's workload reads 160.78 mW for
+the block, the four slices included at 22.44 mW each (release 1.0: 366.9 mW
+and 54.1 mW). Of it, 80 mW is the figure that the specification takes for the
+32 macros. The macros' clocks run only in cycles with an access, so a
+neighbour's grid sees the banks' draw follow the token and lookup traffic.
 
 The top's drop is worst at the slices' centres.
 
@@ -501,5 +532,6 @@ Not checked, and open
   both clean, and ``func`` reads clean in both.
 * The scan order is traced from the netlists and was not shifted through the
   package in simulation. CI's scan shift bench covers the same netlists.
-* The block's total power from the bench's workload activity at the top is not
-  estimated.
+* The block's power is sign-off's estimate on the bench's workload: the macros
+  count their Liberty view plus the specification's 2.5 mW each, and the
+  activity comes from a run without cell delays, so glitch power is left out.

@@ -13,9 +13,10 @@ places the hardened partition ``dsb_slice`` four times. Each slice holds eight
 queues. Port-level behaviour is specified in the Interface note, which this
 plan follows.
 
-Release 1.0, commit 7a9cc54, is signed off at both levels (r13). Both levels are
-routed to GDS at full size, flat timing meets every path across both levels,
-and every slice port meets its budget in all four placements (r11). A figure
+Release 1.1, commit 6a14d6c, is signed off at both levels (r16); release
+1.0, commit 7a9cc54, was (r13). Both levels are routed to GDS at full size,
+flat timing meets every path across both levels, and every slice port meets
+its budget in all four placements (r16). A figure
 measured by a run names it (records in ``runs/``). Every other figure is
 derived here from the kit's files and is marked as an estimate.
 
@@ -466,14 +467,19 @@ Every macro clock pin, ``rclk`` and ``wclk`` of the 16 banks and of each
 slice's 4 backlog macros, is driven by its own clock gate in the SRAM wrapper
 (Power). The gates' clock pins are taken off the clock before the tree is
 built, found by their instance path beside each macro, and hung on the
-register tree after it. Each gate hangs one level above the net that fed the
-macro pin in release 1.0 (two levels above the nearest register leaf for a
-bank, one for a backlog macro, plus one), and a clock buffer beside the
-macro pin, driven by the gate, is sized per pin among ``BUFx2`` to ``BUFx24``
-so that the pin keeps its release 1.0 arrival in the estimate. A pin still
-more than 5 ps late with its fastest buffer has its gate moved up one more
-level, and back where that overshoots further. ``ICGx1`` alone would drive a
-macro pin with a rise of about 330 ps at SS.
+register tree after it. A backlog macro's gate hangs one level above the net
+that fed its pin in release 1.0 (one level above the nearest register leaf,
+plus one). A bank's two gates hang three levels above the nearest register
+leaf, fed by a ``BUFx8`` of their own placed beside the driver of that net:
+hung straight on two tree nets with a wire of up to 67 um each, the 32 bank
+gates slowed every register below those nets, and the routed top read 694.3
+ps of insertion and 130.4 ps of skew in flat timing. The feed takes one stage,
+which the extra level makes up. A clock buffer beside each macro pin, driven
+by the gate, is sized per pin among ``BUFx2`` to ``BUFx24`` towards the pin's
+release 1.0 arrival in the estimate. In the slice a pin still more than 5 ps
+late with its fastest buffer has its gate moved up one more level, and back
+where that overshoots further; the banks' gates stay on their feeds.
+``ICGx1`` alone would drive a macro pin with a rise of about 330 ps at SS.
 
 The clock enters at the south-west corner, so the tree reaches the southern
 slices' clock pins 10 to 16 ps ahead of the northern ones in the estimate
@@ -481,12 +487,23 @@ after the tree is built. Each slice pin more than 8 ps ahead of the latest one
 gets one ``BUFx4`` delay stage, about 35 ps once routed, so the southern
 slices are clocked about 25 ps after the northern ones. Their issue outputs
 reach the die pins later, which their hold at FF needs (Partition budgets).
-Measured in r11 at SS (flat timing):
+Measured at SS in flat timing of the release 1.1 layout (r16):
 
-* top registers: 496 to 555 ps (mean 519 ps), slice registers 493 to 562 ps
-* insertion at every register and macro pin of both levels: 601.5 ps at most,
-  against the specification's 650 ps
-* skew across both levels: 68.8 ps, against 120 ps
+* top registers: 525.5 to 567.7 ps midway (mean 543.1 ps), slice registers
+  518.5 to 565.5 ps
+* banks' clock pins 479.2 to 510.4 ps midway, the slices' macro clock pins
+  555.0 to 572.7 ps
+* insertion at every register and macro pin of both levels: 610.2 ps at most,
+  against the specification's 650 ps (601.5 ps in release 1.0, r11)
+* skew across both levels: 49.2 ps, against 120 ps (68.8 ps in release 1.0)
+
+Against release 1.0 the slices' macro clock pins moved by -16.8 to +41.8 ps
+at SS and FF, and the banks' by -53.2 to +52.6 ps (r16). The aim was a few
+ps. The buffers are sized to targets on the tree's estimate, the tree itself
+moved (the top's registers are 20.4 ps later on average at SS), and the
+banks' gates sit behind feeds three levels up. The response budget, the
+banks' hold at FF and the gates' enables, which the band was to protect, are
+met in all four placements.
 
 The derate of 5% early and late applies to the parts of the tree that two
 registers don't share, about 400 ps on each side of a top-to-slice path, which
@@ -555,7 +572,10 @@ just east of the halo, where the macros' clock buffers are placed.
      - 0.554%, at a backlog macro
      - 0.278%, at a macro clock buffer
 
-Sign-off's workload puts 8.5 mW on each backlog macro.
+In release 1.0 sign-off's workload put 8.5 mW on each backlog macro, most of
+it clock power in cycles without an access. With the macro clocks gated
+(release 1.1) a backlog macro that the workload never uses draws its 2.5 mW
+and its leakage.
 
 Every macro is taken at 2.5 mW at full rate. The sixteen banks draw 40 mW and
 the backlog macros 10 mW per slice.
@@ -566,9 +586,57 @@ the backlog macros 10 mW per slice.
 * one slice's backlog block: 10 mW over about 1,680 um2, 6.0 W/mm2
 
 Sign-off's ``ir`` judges each level against its share, so the two shares,
-which add to 3%, are how the requirement is met. At r10 it read 2.036% on the
-top and 0.333% on the slice on ``VDD`` (2.369% in all), and 2.224% and 0.348%
-on ``VSS`` (2.572% in all).
+which add to 3%, are how the requirement is met. At r16 it read 0.847% on
+the top and 0.193% on the slice on ``VDD`` (1.040% in all), and
+0.925% and 0.192% on ``VSS`` (1.117% in all).
+
+Power draw
+~~~~~~~~~~
+
+Sign-off's ``power`` check runs the bench's workload (2,558 cycles at 909 ps,
+two tokens and one command a cycle) on the final netlist with extracted
+parasitics, and counts each macro with its Liberty view plus the
+specification's 2.5 mW. The top counts each slice at its own run's figure.
+
+Each register-file macro's view charges its clock energy on every edge of
+``rclk`` and ``wclk``, whether or not the port is used. Release 1.0 ran both
+clocks in every cycle, and the 32 macros' clock pins drew 193.5 of 366.9 mW
+(r14), while the workload reads and writes the banks 5.24 times a cycle in
+all and the backlog macros not at all. Each macro clock now runs behind its
+own clock gate in ``dsb_sram_2p``, enabled by the same-cycle enable that the
+macro samples and held open by ``scan_en`` (Clock gives the gates' place in
+the tree). An empty window entry's pending bits and lookup flag are gated too,
+because they were clocked in every cycle while an entry is valid in 4.1% of
+the workload's cycles, and so is the slice's command register, which copied
+the shared command bus onto the write data of all 104 window entries in every
+cycle while the slice's own ``cmd_valid`` is high in 22.5% of them.
+
+.. list-table:: Sign-off's power on the workload
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r13, r14)
+     - release 1.1 (r16)
+   * - ``dsb_top`` ``power_mw``, with four slices
+     - 366.9 mW
+     - 160.78 mW
+   * - ``dsb_slice`` ``power_mw``
+     - 54.1 mW
+     - 22.4 mW
+   * - the 32 macros, clock pins and leakage
+     - 197.6 mW
+     - 17.8 mW
+   * - the 32 macros, the specification's figure
+     - 80.0 mW
+     - 80.0 mW
+
+The specification's target is at most 257 mW. At the measured access rates
+exact gating leaves about 15.6 mW on the banks' clock pins; release 1.1
+reads 17.8 mW there. The next largest items are the slices' clock trees (2.20
+mW per slice) and the window entries' write-data selection: 11,307 ``AO32x1``
+cells per slice that drive the entries' body and pending registers, 1.83 mW.
+Each entry has its own copy of the write-data selection, of which only the
+written entry's is used (r16). Both are above 2% of the block and are not changed in release 1.1.
 
 The project's own drop check, which repeated that analysis with vectorless
 activity, was removed after r10 (runs/r11). It read the top well below
@@ -986,10 +1054,14 @@ assertions armed on the first low cycle (r09). Commit 61b36c1 arms them after
 the interface specification allows. Only the assertions read the new
 variables, and the slice's synthesized netlist is unchanged by it.
 
-Two changes for release 1.1 came from sign-off's power report (r14, r15).
+Three changes for release 1.1 came from sign-off's power report (r14, r15).
 Commit 9544658 gates each register-file macro's read and write clocks by the
 enables that the macro already samples, because the macros' clock pins drew
 193.5 of 366.9 mW while the banks take 5.24 accesses a cycle. Commit a63b40c
 gates an empty window entry's pending bits and lookup flag, which were
-clocked in every cycle and drew 3.3 mW of each slice's logic. Neither changes
-what is seen at the ports, and the bench passes unchanged.
+clocked in every cycle and drew 3.3 mW of each slice's logic. Commit 484f412
+gates the slice's command register by ``cmd_valid``, because it copied the
+command bus, which changes with every command to any slice, onto the write
+data of all 104 window entries in every cycle while a slice's own
+``cmd_valid`` is high in 22.5% of them. None of them changes what is seen at
+the ports, and the bench passes unchanged.

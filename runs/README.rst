@@ -139,6 +139,36 @@ router's, where a global route was run.
      - see r11
      - 0
      - 8,070 (top), 12,835 (slice)
+   * - `r14 <r14_power_breakdown.rst>`_
+     - both
+     - 1132572
+     - sign-off's power on release 1.0, breakdown and access counts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r15 <r15_memory_clock_gating.rst>`_
+     - both
+     - e6c8f6e
+     - macro clocks and window state gated, both levels to GDS, flat timing
+     - +8.9 (top), +16.4 (slice)
+     - 0
+     - +5.3 (top, FF), +16.4 (slice, FF)
+     - see r15
+     - 0
+     - not kept (top), 13,125 (slice, sign-off)
+   * - `r16 <r16_release.rst>`_
+     - both
+     - 434ead1
+     - release 1.1: command register gated, bank gate feeds, frozen slice outline; whole sign-off at both levels and ``make signoff``
+     - +29.5 (top), +24.9 (slice), sign-off
+     - 0
+     - +5.4 (top), +14.9 (slice), sign-off
+     - n/a
+     - 0
+     - 7,933 (top), 12,968 (slice, sign-off)
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later

@@ -10,45 +10,63 @@ store, the lookups and the command steering; `dsb_slice` is a hardened
 partition placed four times. There is one clock, `clk`, and a synchronous
 reset, `rst_n`.
 
-![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r11.png)
+![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r16.png)
 
-**Status: release 1.0, signed off at both levels.** Release 1.0 is commit
-7a9cc54. One `make signoff` from a clean checkout of that commit rebuilt both
-levels to GDS, ran the project's own checks (floorplan, scan shift, four-state
-simulation, flat timing) and the whole `signoff run` with its release bars,
-and gave SIGNOFF PASS on the slice (29 checks passed) and on the top (31 checks passed), with the own checks passing ([r13](runs/r13_release.rst)). Flat timing meets
-every path across both levels and every slice port budget in all four
-placements. `tb/pending` is empty. Sign-off's drc samples windows, and
-not every window of either level has been drawn (below). The RTL is frozen
-(see below). The figures come from the run named beside each.
+**Status: release 1.1, SIGNOFF PASS at both levels in whole runs; the
+release run with the release bars is not yet finished.** Release 1.1 is
+commit 6a14d6c. It gates every register-file macro's clocks by its use, an empty
+window entry's dynamic state and the slice's command register, which takes
+the block's power on sign-off's workload from 366.9 mW (release 1.0) to 160.78
+mW, against the target of 257 mW ([r14](runs/r14_power_breakdown.rst),
+[r15](runs/r15_memory_clock_gating.rst), [r16](runs/r16_release.rst)). A
+whole `signoff run --record` at each level on that layout gave SIGNOFF PASS
+on the slice (28 checks passed) and on the top (30 checks passed).
+The release run, `make signoff` from a clean checkout of 6a14d6c with
+the release bars, had not finished when this was written; r16 gives its
+state.
+Flat timing meets every path across both levels and every
+slice port budget in all four placements. `tb/pending` is empty. Sign-off's
+drc samples windows, and not every window of either level has been drawn
+(below). The figures come from the run named beside each.
+
+Release 1.0 is commit 7a9cc54 ([r13](runs/r13_release.rst)), and it stays
+buildable from its own checkout.
+
+| power on sign-off's workload | release 1.0 (7a9cc54) | release 1.1 (6a14d6c) |
+|---|---|---|
+| `dsb_top` `power_mw`, four slices included | 366.9 mW ([r13](runs/r13_release.rst)) | 160.78 mW ([r16](runs/r16_release.rst)) |
+| `dsb_slice` `power_mw` | 54.1 mW ([r13](runs/r13_release.rst)) | 22.44 mW ([r16](runs/r16_release.rst)) |
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's setup slack: slice +25.8 ps, top +5.1 ps; flat timing +5.8 ps | [r13](runs/r13_release.rst), [r11](runs/r11_closure.rst) |
-| hold at the fast corner, 8 ps uncertainty | met | sign-off: slice +10.6 ps, top +10.0 ps; flat timing +10.4 ps | [r13](runs/r13_release.rst), [r11](runs/r11_closure.rst) |
-| slice port budgets in all four placements | met, with margin | every group met, by 34.1 ps at least late and 7.0 ps early (flat timing) | [r11](runs/r11_closure.rst) |
-| token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency, [r13](runs/r13_release.rst) |
-| tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload, [r13](runs/r13_release.rst) |
-| commands sustained | 995 per 1,000 cycles | 1,000 | bench, test=workload, [r13](runs/r13_release.rst) |
-| slice utilization | 62% | 61.9% at floorplan, 64% placed, 70% routed | [r02](runs/r02_slice_place.rst), [r11](runs/r11_closure.rst) |
-| outline (goal of the locked limits) | 2:1 rectangle, top at most 116,790 um2, slice 20,660 um2 | 483.300 x 241.650 um (116,789 um2), slice 186.624 x 110.700 um (20,659 um2) | [r13](runs/r13_release.rst) |
+| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's setup slack: slice +24.9 ps, top +29.5 ps; flat timing +25.1 ps | [r16](runs/r16_release.rst) |
+| hold at the fast corner, 8 ps uncertainty | met | sign-off: slice +14.9 ps, top +5.4 ps; flat timing +6.2 ps | [r16](runs/r16_release.rst) |
+| slice port budgets in all four placements | met, with margin | every group met, by 17.1 ps at least late and 24.3 ps early (flat timing) | [r16](runs/r16_release.rst) |
+| token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency, [r16](runs/r16_release.rst) |
+| tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload, [r16](runs/r16_release.rst) |
+| commands sustained | 995 per 1,000 cycles | 1,000 | bench, test=workload, [r16](runs/r16_release.rst) |
+| power on sign-off's workload | at most 257 mW at the top, four slices included (30% below release 1.0) | 160.78 mW, with each slice at 22.44 mW (366.9 mW and 54.1 mW in release 1.0) | [r16](runs/r16_release.rst), [r14](runs/r14_power_breakdown.rst) |
+| slice utilization | 62% | 62.2% of the core at floorplan (cells, taps and macros), 70.7% routed | [r16](runs/r16_release.rst) |
+| outline (goal of the locked limits) | 2:1 rectangle, top at most 116,790 um2, slice 20,660 um2 | 483.300 x 241.650 um (116,789 um2), slice 186.624 x 110.700 um (20,659 um2) | [r16](runs/r16_release.rst) |
 | channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
-| clock insertion and skew across both levels | 650 ps and 120 ps | 601.5 ps and 68.8 ps at SS (flat timing) | [r11](runs/r11_closure.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 2.041% + slice 0.252% = 2.293% on VDD, 2.229% + 0.304% = 2.533% on VSS | [r13](runs/r13_release.rst) |
-| SLVT share | at most 35% of cells | top 29.9%, slice 4.8% (`scripts/check_vt.py`) | [r11](runs/r11_closure.rst) |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor is the issue port's order after an idle cycle, which the specification leaves free | [r12](runs/r12_mutants.rst) |
+| clock insertion and skew across both levels | 650 ps and 120 ps | 623.4 ps and 55.6 ps at SS (flat timing) | [r16](runs/r16_release.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 0.847% + slice 0.193% = 1.040% on VDD, 0.925% + 0.192% = 1.117% on VSS | [r16](runs/r16_release.rst) |
+| SLVT share | at most 35% of cells | top 30.0%, slice 2.4% (`scripts/check_vt.py`) | [r16](runs/r16_release.rst) |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor (99 here, 97 in r12) is `\|held` stuck at 1 in `dsb_issue.sv`, the issue port's order after an idle cycle, which the specification leaves free | [r16](runs/r16_release.rst), [r12](runs/r12_mutants.rst) |
 | equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
-| cells per slice | about 64,000 | 62,812 synthesized at `WINDOW_DEPTH` 13 | [r13](runs/r13_release.rst) |
-| top's own cells | about 26,000 | 37,850 synthesized | [r13](runs/r13_release.rst) |
+| cells per slice | about 64,000 | 63,372 synthesized at `WINDOW_DEPTH` 13 | [r16](runs/r16_release.rst) |
+| top's own cells | about 26,000 | 37,952 synthesized | [r16](runs/r16_release.rst) |
 
-Closed for this release: the seven slice budget misses of flat timing, at
-their causes (doc/plan.rst, Partition budgets); the gap between the flow's and
-sign-off's slack, which came from the SDC being read before extraction; the
-own drop check, which was retired in favour of sign-off's `ir`; three of the
-four mutant survivors. Open and listed as weaknesses, not as pending items:
-drc is drawn on sampled windows (four draws of 245 of the top's 1,225 windows and four of 46 of the slice's 228, each with no marker), LVS traces metal without
-devices because the kit has no LVS deck, the top's setup margin at sign-off
-is thin (+5.1 ps), and top mutant 97 survives.
+Release 1.1 closes the power recovery of the memories' clocks
+([r14](runs/r14_power_breakdown.rst), [r15](runs/r15_memory_clock_gating.rst),
+[r16](runs/r16_release.rst)). Open and listed as weaknesses, not as pending
+items: drc is drawn on sampled windows (245 of the top's 1,225 windows and 46 of the slice's 228 in each run, each with no marker), LVS traces
+metal without devices because the kit has no LVS deck, the macro clock pins
+moved by up to 53 ps against release 1.0 where a few ps were aimed at, the
+slices' clock trees and the window entries' write-data selection are the
+next power items and each is above 2% of the total, the
+top's hold at FF is +5.4 ps at sign-off and +6.2 ps in flat timing, and top
+control mutant 99 survives (r12 gives the reason).
 
 The hand-off package (`make handoff`, [doc/integration.rst](doc/integration.rst))
 holds, for each level, the GDS, LEF abstract, Liberty at SS, TT and FF,
@@ -61,15 +79,19 @@ and the commit. The slice's SS Liberty view carries its input budgets (doc/integ
 
 The RTL is frozen at commit 44cd275. From there `rtl/` and `macros/` change
 only with a reason from a report, a review or a failing test, and CI runs
-sign-off's coverage check as well as the bench and mutants. One change has
-been made since, to the assertions alone: commit 61b36c1 arms them after five
-low reset cycles in a row instead of the first, because the reset pipelines'
-random start values fired one in sign-off's gate-level runs of the top (r09).
-The slice's synthesized netlist is unchanged by it (doc/plan.rst, RTL
-freeze). The outline that goes with the frozen
-RTL is the one above: a die of 483.300 x 241.650 um, the slice at its own
-outline, the slice 186.624 x 110.700 um, signals up to M7 at the top and M6 in
-the slice, supplies up to M9 at the top.
+sign-off's coverage check as well as the bench and mutants. Commit 61b36c1
+arms the assertions after five low reset cycles in a row instead of the
+first, because the reset pipelines' random start values fired one in
+sign-off's gate-level runs of the top (r09). Release 1.1 adds three clock
+gates, each for a reason from sign-off's power report: commit 9544658 gates
+each register-file macro's read and write clocks by the enables that the
+macro samples, commit a63b40c an empty window entry's pending bits and
+lookup flag, and commit 484f412 the slice's command register by `cmd_valid`
+(doc/plan.rst, RTL freeze). None of them changes what is seen at the ports.
+The outline that goes with the frozen RTL is the one above: a die of 483.300
+x 241.650 um, the slice at its own outline, 186.624 x 110.700 um, which the
+slice's floorplan takes as given, signals up to M7 at the top and M6 in the
+slice, supplies up to M9 at the top.
 
 ## Repository
 
