@@ -263,6 +263,13 @@ up), ``make test-depth`` (depths 6 and 14, three runs each), and
 ``scripts/check_vt.py`` (SLVT 2.4% of the slice's cells, 30.0% of the top's,
 limit 35%).
 
+The test command, ``make ci``, ran on a fresh clone of 434ead1 (the code and
+layout of the release; the later commits hold the record and documents) with
+an empty ``HOME``: 31 steps passed, none failed, in 4,869 s.
+
+Layout pictures: ``runs/images/top_final_r16.png`` and
+``runs/images/slice_final_r16.png``.
+
 Coverage
 --------
 
