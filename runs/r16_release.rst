@@ -48,12 +48,16 @@ and ``-j 12`` for the top:
    SIGNOFF PASS dsb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS dsb_top: 30 passed; not applicable: frozen, antenna, faults, record
 
-Release run, ``make signoff`` on a clean checkout of 6a14d6c (``--release``,
-since ``tb/pending`` is empty):
+Release run, ``make signoff`` (``scripts/full_signoff.sh``, sign-off at
+``-j 10``) on a clean checkout of 6a14d6c (``--release``, since
+``tb/pending`` is empty); the record check passed at both levels, and every
+figure equals the whole runs' above:
 
 .. code-block:: text
 
-   not finished when this record was written
+   SIGNOFF PASS dsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dsb_top: 31 passed; not applicable: frozen, antenna, faults
+   signoff: 12 passed, 0 failed, commit 6a14d6c18a346d6a5f3067309ba7d4c71d132ad8, 9162 s
 
 .. list-table:: Sign-off's figures, release 1.0 (slack, drop and mutants from r13, power from r14) and release 1.1
    :header-rows: 1

@@ -12,19 +12,18 @@ reset, `rst_n`.
 
 ![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r16.png)
 
-**Status: release 1.1, SIGNOFF PASS at both levels in whole runs; the
-release run with the release bars is not yet finished.** Release 1.1 is
-commit 6a14d6c. It gates every register-file macro's clocks by its use, an empty
+**Status: release 1.1, signed off at both levels.** Release 1.1 is commit
+6a14d6c. It gates every register-file macro's clocks by its use, an empty
 window entry's dynamic state and the slice's command register, which takes
 the block's power on sign-off's workload from 366.9 mW (release 1.0) to 160.78
 mW, against the target of 257 mW ([r14](runs/r14_power_breakdown.rst),
-[r15](runs/r15_memory_clock_gating.rst), [r16](runs/r16_release.rst)). A
-whole `signoff run --record` at each level on that layout gave SIGNOFF PASS
-on the slice (28 checks passed) and on the top (30 checks passed).
-The release run, `make signoff` from a clean checkout of 6a14d6c with
-the release bars, had not finished when this was written; r16 gives its
-state.
-Flat timing meets every path across both levels and every
+[r15](runs/r15_memory_clock_gating.rst), [r16](runs/r16_release.rst)). One
+`make signoff` from a clean checkout of that commit rebuilt both levels to
+GDS, ran the project's own checks (floorplan, scan shift, four-state
+simulation, flat timing) and the whole `signoff run` with its release bars,
+and gave SIGNOFF PASS on the slice (29 checks passed) and on the top (31
+checks passed), with the own checks passing, in 9,162 s
+([r16](runs/r16_release.rst)). Flat timing meets every path across both levels and every
 slice port budget in all four placements. `tb/pending` is empty. Sign-off's
 drc samples windows, and not every window of either level has been drawn
 (below). The figures come from the run named beside each.
