@@ -11,7 +11,9 @@ that it states.
 
 ``make model`` runs both through ``formal/run_model.sh``. Each run is a copy of
 a model with some constants overridden. It is translated by rumur, compiled
-with ``cc -O2 -mcx16`` and run on two threads with a limit of 300 s. A run
+with ``cc -O2 -mcx16`` and run on two threads with a limit of 300 s. The fault
+runs of the message model use one thread, because some of them reach two
+errors and on two threads the one reported first varies. A run
 either has to pass or has to stop with one named error. Any other ending, a
 missing state count or a time-out fails the target. Logs and
 ``summary.txt`` go to ``build/formal/``.
@@ -110,8 +112,9 @@ cycle, and the entry and its request are written one cycle later, so an entry
 freed by an issue in cycle ``t`` issues again in ``t+6``. The credit count and
 ``cmd_full`` follow Places and ``cmd_full``. A transfer counts from the link
 buffer register and an issue from the registered credit return, and the flag is
-high at two free places or fewer. The command processor transfers only when
-``cmd_full`` was low in the cycle before.
+high at ``FULL_PLACES`` free places or fewer. The command processor does not
+transfer for a queue whose flag was high in each of the last
+``PROCESSOR_LAG`` cycles.
 
 We had to decide the following, since the Interface note does not say:
 
@@ -139,16 +142,32 @@ has a place whenever its port has a free entry, no descriptor is counted
 without a free place, and every lookup response meets an entry that expects
 it. Deadlock is checked as a state in which every transition stutters. The
 finished state starts a new run, so it is not reported. Liveness is proved in
-pipeline-queue and pipeline-rows only, where it fits the time limit.
+pipeline-queue, pipeline-rows and pipeline-full3-lag2-live only, where it fits
+the time limit.
+
+The defaults of ``FULL_PLACES`` and ``PROCESSOR_LAG`` (2 and 1) are the
+``cmd_full`` rule of release 1.1, and 3 and 2 are that of release 1.2. Under
+such a rule a queue keeps at least ``FULL_PLACES - PROCESSOR_LAG - 1`` places
+free, which is none in both releases. The model checks this floor and that no
+descriptor is counted without a free place, and a cover property requires that
+the floor is reached wherever a queue has enough descriptors for it. Every
+place is filled under release 1.1 (pipeline-queue) and under release 1.2
+(pipeline-full3-lag2). A release 1.1 processor on the release 1.2 flag keeps
+one place free (pipeline-full3-lag1), and a release 1.2 processor on the
+release 1.1 flag overfills a queue (pipeline-full2-lag2). The single-queue runs
+at three places use a backlog of three, because with four places the flag is
+high as soon as one place is taken and one queue never reaches the refill cases
+of the cover properties. Two queues on one port reach them with a backlog of
+two.
 
 Runs
 ----
 
-Figures from ``make model`` (``build/formal/summary.txt``), which took 11 min
-30 s in all, most of it compiling the verifiers. Sizes not listed
-are the model's own (window 2, backlog 2, four descriptors per queue, three
-generations of tile 0 and one of tile 1, one port, one queue, both tiles on one
-row, refill policy 0).
+Figures from ``make model`` (``build/formal/summary.txt``), which took 17 min
+in all, 11 min of it in the verifiers and the rest compiling them. Sizes not
+listed are the model's own (window 2, backlog 2, four descriptors per queue,
+three generations of tile 0 and one of tile 1, one port, one queue, both tiles
+on one row, refill policy 0, ``cmd_full`` at two places, lag 1).
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +181,7 @@ row, refill policy 0).
      - window 2, backlog 1, four descriptors, generations 0 to 3
      - pass
      - 166,263
-     - 3
+     - 2
    * - messages-producer-rule
      - first usage rule broken
      - pass, documented outcome reached
@@ -177,38 +196,63 @@ row, refill policy 0).
      - one queue, liveness
      - pass
      - 394,374
-     - 86
+     - 94
    * - pipeline-rows
      - tiles on two rows, liveness
      - pass
      - 350,093
-     - 81
+     - 75
    * - pipeline-channels
      - two ports, window 1, two descriptors each, one generation
      - pass
      - 523,588
-     - 22
+     - 23
    * - pipeline-channel-rows
      - as pipeline-channels, tiles on two rows
      - pass
      - 481,296
-     - 20
+     - 22
    * - pipeline-port
      - two queues on one port, backlog 1, three descriptors each, one
        generation, tile 1 never posted
      - pass
      - 940,117
-     - 31
+     - 32
    * - pipeline-queue-hold
      - refill policy 2, backlog 3, six descriptors, one generation
      - pass
      - 1,065,259
-     - 36
+     - 35
    * - pipeline-port-hold
      - as pipeline-port, refill policy 2
      - pass
      - 938,768
      - 29
+   * - pipeline-full3-lag2
+     - ``cmd_full`` at three places, lag 2, backlog 3, five descriptors
+     - pass, every place filled
+     - 1,265,149
+     - 59
+   * - pipeline-full3-lag2-live
+     - as pipeline-full3-lag2, one generation of tile 0, liveness
+     - pass, every place filled
+     - 432,051
+     - 90
+   * - pipeline-full3-lag1
+     - as pipeline-full3-lag2, lag 1
+     - pass, one place never filled
+     - 639,939
+     - 29
+   * - pipeline-hold-full3-lag2
+     - as pipeline-queue-hold, ``cmd_full`` at three places, lag 2
+     - pass, every place filled
+     - 661,432
+     - 20
+   * - pipeline-port-full3-lag2
+     - as pipeline-port, backlog 2, ``cmd_full`` at three places, lag 2
+     - pass
+     - 1,899,158
+     - 63
 
 Cover properties show that the collisions happen in these runs: a lookup read
 on the edge of a write to its row, the lane clearing an entry on the edge its
@@ -272,6 +316,9 @@ Each run below sets one switch. All are off in the runs above.
    * - pipeline-refill-overflow
      - refill policy 1, backlog 3, six descriptors, refill check off
      - caught: backlog overflow
+   * - pipeline-full2-lag2
+     - ``cmd_full`` at two places, lag 2, five descriptors
+     - caught: a descriptor is counted without a free place
 
 Findings
 --------
@@ -384,4 +431,12 @@ Left out
 * Liveness in the runs with two ports or two queues, where deadlock is checked
   by stuttering states only. A cycle of states that never finishes would not
   be found there.
-* The message model abstracts the credit loop to a count of held places.
+* The message model abstracts the credit loop to a count of held places. It
+  has no ``cmd_full``, so neither release's rule applies to it.
+* ``cmd_full`` at three places with two ports, and the floor with two queues
+  on one port. Two queues with four descriptors each did not finish within
+  the time limit, so pipeline-port-full3-lag2 keeps three, one short of the
+  floor cover.
+* A processor that reads only the flag of two cycles before. It keeps the
+  release 1.2 rule, so the runs at lag 2 include it, but no cover shows that
+  it alone fills every place.

@@ -21,6 +21,10 @@ const
   --   a queue held for the cycle in which its descriptor meets its refill.
   REFILL_POLICY : 0;
 
+  -- COMMAND PROCESSOR
+  FULL_PLACES : 2;                      -- cmd_full at this many free places or fewer
+  PROCESSOR_LAG : 1;                    -- no transfer after this many cycles of cmd_full in a row
+
   -- DROPPED ASSUMPTIONS
   GENERATION_MIXING : 0;                -- 1 keeps one generation per flag only within a queue, 2 drops it
 
@@ -97,7 +101,7 @@ type
     places : 0..PLACES;                 -- free places at the top
     credit : boolean;                   -- crd_return registered at the top
     full : boolean;                     -- cmd_full
-    full_before : boolean;              -- cmd_full in the previous cycle
+    full_cycles : 0..PROCESSOR_LAG;     -- cycles in a row before this one with cmd_full high
     sent : 0..DESCRIPTORS;
     issued : 0..DESCRIPTORS;
     refill_wait : 0..QUEUES_PER_PORT;    -- cycles with a backlog, a free entry and no refill
@@ -346,7 +350,7 @@ begin
     queue[q].places := PLACES;
     queue[q].credit := false;
     queue[q].full := false;
-    queue[q].full_before := false;
+    queue[q].full_cycles := 0;
     queue[q].sent := 0;
     queue[q].issued := 0;
     queue[q].refill_wait := 0;
@@ -366,6 +370,9 @@ end;
 
 startstate
 begin
+  if PLACES <= FULL_PLACES then
+    error "cmd_full never falls at these sizes";
+  end;
   reset_model();
 end;
 
@@ -375,7 +382,7 @@ end;
 function command_allowed(q : queue_t; used : boolean; t : tile_t; g : gen_t;
                          next_posted : gen_t) : boolean;
 begin
-  if queue[q].sent = DESCRIPTORS | queue[q].full_before then
+  if queue[q].sent = DESCRIPTORS | queue[q].full_cycles = PROCESSOR_LAG then
     return false;
   end;
   if !used then
@@ -647,8 +654,12 @@ ruleset choice : command_choice_t; tokens : token_choice_t; pick : port_t do
         n_queue[c].places := n_queue[c].places + 1;
       end;
       n_queue[c].credit := port[port_of(c)].issue.valid & port[port_of(c)].issue.queue = c;
-      n_queue[c].full := n_queue[c].places <= 2;
-      n_queue[c].full_before := queue[c].full;
+      n_queue[c].full := n_queue[c].places <= FULL_PLACES;
+      if !queue[c].full then
+        n_queue[c].full_cycles := 0;
+      elsif queue[c].full_cycles < PROCESSOR_LAG then
+        n_queue[c].full_cycles := queue[c].full_cycles + 1;
+      end;
     end;
 
     -- HEAD SELECTION
@@ -1000,6 +1011,16 @@ invariant "entry-ready follows the pending bits"
     queue[q].window[e].status = Valid ->
       queue[q].window[e].ready = (queue[q].window[e].lookup != Outstanding & !queue[q].window[e].pending)
   end end;
+
+-- The credit rule leaves FULL_PLACES - PROCESSOR_LAG - 1 places free at
+-- worst. The sums avoid a negative value, which rumur would store unsigned
+-- when no declared range has a sign.
+invariant "free places never below the floor of the credit rule"
+  forall q : queue_t do queue[q].places + PROCESSOR_LAG + 1 >= FULL_PLACES end;
+
+cover "a queue reaches the floor of the credit rule"
+  DESCRIPTORS + FULL_PLACES < PLACES + PROCESSOR_LAG + 1
+  | exists q : queue_t do queue[q].places + PROCESSOR_LAG + 1 = FULL_PLACES end;
 
 invariant "lookup FIFO has a place while its port has a free entry"
   forall p : port_t do
