@@ -227,3 +227,4 @@ include tools/equiv.mk
 -include tools/sim.mk
 -include flow/flat/flat.mk
 include flow/handoff.mk
+-include eco/eco.mk
