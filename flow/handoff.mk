@@ -1,27 +1,37 @@
+RELEASE := 1.2
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 2
-TOP_ABSTRACT := $(TOP_DIR)/dsb_top.lef
-TOP_LIBERTY := $(foreach corner,ss tt ff,$(TOP_DIR)/dsb_top_$(corner).lib)
-TOP_PIN_LIST := $(TOP_DIR)/dsb_top_pins.csv
+
+# TOP OF THE RELEASE
+# The package carries the ECO of eco/cmd_full.tcl on release 1.1's routed top.
+# The ECO rewires metal only, so the floorplan files of $(TOP_DIR) still
+# describe it. Never point TOP_DIR at the ECO's folder, because the top's
+# stage rules are keyed to it and would lay out a top there.
+HANDOFF_TOP_DIR := build/eco/top
+HANDOFF_FLAT_DIR := build/eco/flat
+TOP_ABSTRACT := $(HANDOFF_TOP_DIR)/dsb_top.lef
+TOP_LIBERTY := $(foreach corner,ss tt ff,$(HANDOFF_TOP_DIR)/dsb_top_$(corner).lib)
+TOP_PIN_LIST := $(HANDOFF_TOP_DIR)/dsb_top_pins.csv
 
 .PHONY: handoff handoff-probe top-views signoff
 
 # TOP VIEWS
 # Each corner's view is written in a session of its own, from the routed top,
 # its extraction and the slice's view of the same corner.
-$(TOP_DIR)/views.key $(TOP_ABSTRACT) $(TOP_LIBERTY): private THREADS := $(HANDOFF_THREADS)
-$(TOP_DIR)/views.key: FORCE $(TOP_DIR)/6_final.odb
-	$(call write_key,$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.spef $(TOP_INPUTS) $(TOP_VIEWS) flow/top/views.tcl,$(VIEW) $(THREADS))
+$(HANDOFF_TOP_DIR)/views.key $(TOP_ABSTRACT) $(TOP_LIBERTY): private THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_TOP_DIR)/views.key: FORCE $(HANDOFF_TOP_DIR)/6_final.odb
+	$(call write_key,$(HANDOFF_TOP_DIR)/6_final.def $(HANDOFF_TOP_DIR)/6_final.spef $(TOP_INPUTS) $(TOP_VIEWS) \
+	  flow/top/views.tcl,$(VIEW) $(THREADS))
 
-$(TOP_ABSTRACT) $(TOP_LIBERTY) &: $(TOP_DIR)/views.key
-	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(TOP_DIR) VIEW_CORNER=slow $(VIEW_RUN) flow/top/views.tcl,$(TOP_DIR)/logs/views_slow.log)
-	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(TOP_DIR) VIEW_CORNER=typical $(VIEW_RUN) flow/top/views.tcl,$(TOP_DIR)/logs/views_typical.log)
-	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(TOP_DIR) VIEW_CORNER=fast $(VIEW_RUN) flow/top/views.tcl,$(TOP_DIR)/logs/views_fast.log)
+$(TOP_ABSTRACT) $(TOP_LIBERTY) &: $(HANDOFF_TOP_DIR)/views.key
+	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP_DIR) VIEW_CORNER=slow $(VIEW_RUN) flow/top/views.tcl,$(HANDOFF_TOP_DIR)/logs/views_slow.log)
+	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP_DIR) VIEW_CORNER=typical $(VIEW_RUN) flow/top/views.tcl,$(HANDOFF_TOP_DIR)/logs/views_typical.log)
+	$(call logged,env $(TOP_ENV) RESULTS_DIR=$(HANDOFF_TOP_DIR) VIEW_CORNER=fast $(VIEW_RUN) flow/top/views.tcl,$(HANDOFF_TOP_DIR)/logs/views_fast.log)
 
 top-views: $(TOP_ABSTRACT) $(TOP_LIBERTY)
 
 # PIN LIST
-$(TOP_PIN_LIST): $(TOP_DIR)/6_final.def scripts/pin_list.py
+$(TOP_PIN_LIST): $(HANDOFF_TOP_DIR)/6_final.def scripts/pin_list.py
 	python3 scripts/pin_list.py $< $@
 
 # HAND-OFF
@@ -40,8 +50,9 @@ HANDOFF_slice_INPUTS := $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.v $(SLICE_
 HANDOFF_slice_ENV := DESIGN=dsb_slice NETLIST=$(SLICE_DIR)/6_final.v SPEF=$(SLICE_DIR)/6_final.spef \
   SDC=constraints/dsb_slice.sdc
 HANDOFF_slice_VIEWS :=
-HANDOFF_top_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_SDC) $(TOP_VIEWS)
-HANDOFF_top_ENV := DESIGN=dsb_top NETLIST=$(TOP_DIR)/6_final.v SPEF=$(TOP_DIR)/6_final.spef SDC=$(TOP_SDC) \
+HANDOFF_top_INPUTS := $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.v $(HANDOFF_TOP_DIR)/6_final.spef $(TOP_SDC) \
+  $(TOP_VIEWS)
+HANDOFF_top_ENV := DESIGN=dsb_top NETLIST=$(HANDOFF_TOP_DIR)/6_final.v SPEF=$(HANDOFF_TOP_DIR)/6_final.spef SDC=$(TOP_SDC) \
   SLICE_LIB=$(TOP_SLICE_LIB)
 HANDOFF_top_VIEWS := $(TOP_SLICE_LIB)
 
@@ -75,20 +86,22 @@ $(HANDOFF_WORK)/dsb_%_budgets.csv: $(HANDOFF_WORK)/dsb_%_func.sdc $(HANDOFF_WORK
 	python3 scripts/budgets.py $@ func=$(word 1,$^) shift=$(word 2,$^)
 
 # PIN ORDER AND FEED POINTS
-$(HANDOFF_WORK)/dsb_slice_pins.csv: $(SLICE_DIR)/6_final.def $(TOP_DIR)/6_final.def scripts/pin_list.py
+$(HANDOFF_WORK)/dsb_slice_pins.csv: $(SLICE_DIR)/6_final.def $(HANDOFF_TOP_DIR)/6_final.def scripts/pin_list.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_list.py $< $@ --placed-in $(TOP_DIR)/6_final.def --instances $(HANDOFF_SLICES)
+	python3 scripts/pin_list.py $< $@ --placed-in $(HANDOFF_TOP_DIR)/6_final.def --instances $(HANDOFF_SLICES)
 
-$(HANDOFF_WORK)/dsb_top_feed_points.csv: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/6_final.def scripts/feed_points.py
+# The bumps and the grid's feed points come from the floorplan stage of
+# $(TOP_DIR), and the straps they must land on from the ECO's DEF.
+$(HANDOFF_WORK)/dsb_top_feed_points.csv: $(TOP_DIR)/2_floorplan.odb $(HANDOFF_TOP_DIR)/6_final.def scripts/feed_points.py
 	@mkdir -p $(@D)
-	python3 scripts/feed_points.py $(TOP_DIR)/power_sources.toml $(TOP_DIR)/bumps.csv $(TOP_DIR)/6_final.def $@
+	python3 scripts/feed_points.py $(TOP_DIR)/power_sources.toml $(TOP_DIR)/bumps.csv $(HANDOFF_TOP_DIR)/6_final.def $@
 
 # SCAN CHAINS
 # Each chain in shift order, traced through the final netlists. The cells'
 # pin directions come from the kit's models.
 HANDOFF_SCAN_MODELS := $(HANDOFF_WORK)/cells.v tb/dsb_tb_icg.sv macros/fakeregfile_128x64.v
 
-$(HANDOFF_WORK)/cells.v: $(SLICE_DIR)/6_final.v $(TOP_DIR)/6_final.v tests/scan/cell_models.py
+$(HANDOFF_WORK)/cells.v: $(SLICE_DIR)/6_final.v $(HANDOFF_TOP_DIR)/6_final.v tests/scan/cell_models.py
 	@mkdir -p $(@D)
 	python3 tests/scan/cell_models.py --kit $(KIT_DIR)/verilog/stdcell --skip ICGx1_ASAP7_75t_R --out $@ $(filter %.v,$^) \
 	  > $(HANDOFF_WORK)/cells.log
@@ -96,29 +109,38 @@ $(HANDOFF_WORK)/cells.v: $(SLICE_DIR)/6_final.v $(TOP_DIR)/6_final.v tests/scan/
 $(HANDOFF_WORK)/dsb_slice_scan.csv: $(SLICE_DIR)/6_final.v $(HANDOFF_SCAN_MODELS) scripts/scan_order.py tests/scan/chains.py
 	python3 scripts/scan_order.py --netlist $< --top dsb_slice --models $(HANDOFF_SCAN_MODELS) --out $@
 
-$(HANDOFF_WORK)/dsb_top_scan.csv: $(TOP_DIR)/6_final.v $(SLICE_DIR)/6_final.v $(HANDOFF_SCAN_MODELS) scripts/scan_order.py \
+$(HANDOFF_WORK)/dsb_top_scan.csv: $(HANDOFF_TOP_DIR)/6_final.v $(SLICE_DIR)/6_final.v $(HANDOFF_SCAN_MODELS) scripts/scan_order.py \
   tests/scan/chains.py
 	python3 scripts/scan_order.py --netlist $< --top dsb_top --block-netlist $(SLICE_DIR)/6_final.v --block dsb_slice \
 	  --models $(HANDOFF_SCAN_MODELS) --out $@
 
 # FLAT TIMING
+# The ECO's top with the slices, in a folder of its own. The sessions and
+# their check are the flat timing rules, run again with the ECO's netlist and
+# extraction. The check is written last, so it stands for every report of
+# the folder.
+HANDOFF_FLAT_VARS := TOP_FINAL_NETLIST=$(HANDOFF_TOP_DIR)/6_final.v TOP_FINAL_SPEF=$(HANDOFF_TOP_DIR)/6_final.spef \
+  FLAT_DIR=$(HANDOFF_FLAT_DIR)
+HANDOFF_FLAT_ENV = $(filter-out TOP_NETLIST=% TOP_SPEF=%,$(FLAT_ENV)) TOP_NETLIST=$(HANDOFF_TOP_DIR)/6_final.v \
+  TOP_SPEF=$(HANDOFF_TOP_DIR)/6_final.spef
+
+$(HANDOFF_FLAT_DIR)/check.rpt: $(HANDOFF_TOP_DIR)/6_final.v $(HANDOFF_TOP_DIR)/6_final.spef $(SLICE_FINAL_NETLIST) \
+  $(SLICE_FINAL_SPEF) $(FLAT_SCRIPTS) $(ALONE_SCRIPTS) flow/flat/check_flat.py tb/pending signoff/dsb_slice.toml
+	$(MAKE) flat-timing flat-check $(HANDOFF_FLAT_VARS)
+
 # Worst paths into and out of each placement, read with the constraints that
 # flat timing wrote: setup at the slow corner and hold at the fast one.
 define handoff_boundary
 $(HANDOFF_WORK)/boundary_$(1)_$(2).rpt: private THREADS := $(HANDOFF_THREADS)
-$(HANDOFF_WORK)/boundary_$(1)_$(2).rpt: $(FLAT_DIR)/$(1)_$(2).rpt flow/handoff/boundary.tcl flow/kit.tcl
-	$$(call logged,env $(FLAT_ENV) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) BOUNDARY_SIDE=$(3) \
-	  FLAT_SDC=$(FLAT_DIR)/$(1)_$(2).sdc BOUNDARY_REPORT=$$@ $$(PNR_RUN) flow/handoff/boundary.tcl,$(HANDOFF_WORK)/logs/boundary_$(1)_$(2).log)
+$(HANDOFF_WORK)/boundary_$(1)_$(2).rpt: $(HANDOFF_FLAT_DIR)/check.rpt flow/handoff/boundary.tcl flow/kit.tcl
+	$$(call logged,env $(HANDOFF_FLAT_ENV) FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) BOUNDARY_SIDE=$(3) \
+	  FLAT_SDC=$(HANDOFF_FLAT_DIR)/$(1)_$(2).sdc BOUNDARY_REPORT=$$@ $$(PNR_RUN) flow/handoff/boundary.tcl,$(HANDOFF_WORK)/logs/boundary_$(1)_$(2).log)
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_boundary,slow,$(mode),max)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_boundary,fast,$(mode),min)))
 
 HANDOFF_BOUNDARY := $(foreach session,slow_func slow_shift fast_func fast_shift,$(HANDOFF_WORK)/boundary_$(session).rpt)
-
-$(HANDOFF_WORK)/flat_check.rpt: $(FLAT_REPORTS) $(ALONE_REPORTS) flow/flat/check_flat.py tb/pending signoff/dsb_slice.toml
-	@mkdir -p $(@D)
-	$(FLAT_CHECK) --summary $@ $(FLAT_DIR) > $(HANDOFF_WORK)/flat_check.log || { tail -20 $(HANDOFF_WORK)/flat_check.log; exit 1; }
 
 # COLLECTION
 HANDOFF_CORNERS := ss tt ff
@@ -132,53 +154,58 @@ HANDOFF_FILES := \
   dsb_slice/dsb_slice_pins.csv=$(HANDOFF_WORK)/dsb_slice_pins.csv \
   dsb_slice/dsb_slice_budgets.csv=$(HANDOFF_WORK)/dsb_slice_budgets.csv \
   dsb_slice/dsb_slice_scan.csv=$(HANDOFF_WORK)/dsb_slice_scan.csv \
-  dsb_top/dsb_top.gds=$(TOP_DIR)/6_final.gds dsb_top/dsb_top.lef=$(TOP_ABSTRACT) \
+  dsb_top/dsb_top.gds=$(HANDOFF_TOP_DIR)/6_final.gds dsb_top/dsb_top.lef=$(TOP_ABSTRACT) \
   $(foreach lib,$(TOP_LIBERTY),dsb_top/$(notdir $(lib))=$(lib)) \
-  dsb_top/dsb_top.v=$(TOP_DIR)/6_final.v dsb_top/dsb_top.spef=$(TOP_DIR)/6_final.spef \
+  dsb_top/dsb_top.v=$(HANDOFF_TOP_DIR)/6_final.v dsb_top/dsb_top.spef=$(HANDOFF_TOP_DIR)/6_final.spef \
   $(foreach mode,$(HANDOFF_MODES),dsb_top/dsb_top_$(mode).sdc=$(HANDOFF_WORK)/dsb_top_$(mode).sdc) \
   dsb_top/dsb_top_pins.csv=$(TOP_PIN_LIST) dsb_top/dsb_top_budgets.csv=$(HANDOFF_WORK)/dsb_top_budgets.csv \
   dsb_top/dsb_top_feed_points.csv=$(HANDOFF_WORK)/dsb_top_feed_points.csv \
   dsb_top/dsb_top_scan.csv=$(HANDOFF_WORK)/dsb_top_scan.csv \
-  $(foreach file,$(HANDOFF_FLAT),timing/flat_$(file)=$(FLAT_DIR)/$(file)) \
-  $(foreach file,$(HANDOFF_BOUNDARY) $(HANDOFF_WORK)/flat_check.rpt,timing/$(notdir $(file))=$(file)) \
+  $(foreach file,$(HANDOFF_FLAT),timing/flat_$(file)=$(HANDOFF_FLAT_DIR)/$(file)) \
+  timing/flat_check.rpt=$(HANDOFF_FLAT_DIR)/check.rpt \
+  $(foreach file,$(HANDOFF_BOUNDARY),timing/$(notdir $(file))=$(file)) \
   $(foreach sdc,$(HANDOFF_SDCS),timing/$(notdir $(sdc:.sdc=_reference.rpt))=$(sdc:.sdc=_reference.rpt) \
     timing/$(notdir $(sdc:.sdc=_load.log))=$(sdc:.sdc=_load.log)) \
   timing/sdc_load.rpt=$(HANDOFF_WORK)/sdc_load.rpt
 
-HANDOFF_INPUTS := $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS) $(TOP_DIR)/6_final.gds $(TOP_ABSTRACT) $(TOP_LIBERTY) \
+HANDOFF_INPUTS := $(SLICE_DIR)/6_final.gds $(SLICE_VIEWS) $(HANDOFF_TOP_DIR)/6_final.gds $(TOP_ABSTRACT) $(TOP_LIBERTY) \
   $(TOP_PIN_LIST) $(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc_load.rpt $(HANDOFF_WORK)/dsb_slice_budgets.csv \
   $(HANDOFF_WORK)/dsb_top_budgets.csv $(HANDOFF_WORK)/dsb_slice_pins.csv $(HANDOFF_WORK)/dsb_top_feed_points.csv \
-  $(HANDOFF_WORK)/dsb_slice_scan.csv $(HANDOFF_WORK)/dsb_top_scan.csv $(HANDOFF_BOUNDARY) $(HANDOFF_WORK)/flat_check.rpt
+  $(HANDOFF_WORK)/dsb_slice_scan.csv $(HANDOFF_WORK)/dsb_top_scan.csv $(HANDOFF_BOUNDARY) $(HANDOFF_FLAT_DIR)/check.rpt
 
 handoff: $(HANDOFF_INPUTS) flow/handoff/made.csv
-	python3 scripts/handoff.py --out $(HANDOFF_DIR) --made flow/handoff/made.csv $(HANDOFF_FILES)
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --release $(RELEASE) --made flow/handoff/made.csv $(HANDOFF_FILES)
 
 # BAD INPUT
 # The pin list must stop on a pin moved off the die edge, the collector on a
-# missing file and on an SDC that sources a file, and neither may leave a
-# folder behind. The package build's own checks must stop on an SDC that
-# sources a file or names a missing port, on delays without a reference
-# register, on a feed point off its strap, on a slice the top does not
-# place and on a cut scan chain.
+# missing file, on an SDC that sources a file and on a release that is not a
+# number, and neither may leave a folder behind. The package build's own
+# checks must stop on an SDC that sources a file or names a missing port, on
+# delays without a reference register, on a feed point off its strap, on a
+# slice the top does not place and on a cut scan chain.
 HANDOFF_PROBE_DIR := build/handoff_probe
 HANDOFF_PROBE_LOAD = env LOAD_DESIGN=dsb_slice LOAD_NETLIST=$(SLICE_DIR)/6_final.v LOAD_SPEF=$(SLICE_DIR)/6_final.spef \
   LOAD_VIEWS= LOAD_SDC=$(1) $(PNR_RUN) flow/handoff/load_sdc.tcl
 
 handoff-probe: private THREADS := $(HANDOFF_THREADS)
-handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_func.sdc $(TOP_DIR)/2_floorplan.odb \
-  $(HANDOFF_SCAN_MODELS)
+handoff-probe: $(HANDOFF_TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_func.sdc \
+  $(TOP_DIR)/2_floorplan.odb $(HANDOFF_SCAN_MODELS)
 	@rm -rf $(HANDOFF_PROBE_DIR) && mkdir -p $(HANDOFF_PROBE_DIR)
 	awk '/^    - tok_data\[5\] /{ hit = 1 } hit && /FIXED/{ sub(/FIXED \( [0-9]+ [0-9]+ \)/, "FIXED ( 200000 120000 )"); hit = 0 } \
 	  { print } /^END PINS/{ exit }' $< > $(HANDOFF_PROBE_DIR)/moved_pin.def
 	python3 scripts/pin_list.py $(HANDOFF_PROBE_DIR)/moved_pin.def $(HANDOFF_PROBE_DIR)/pins.csv \
 	  2> $(HANDOFF_PROBE_DIR)/pins.log; test $$? -eq 1
 	grep -q 'pin tok_data\[5\] touches 0 die edges' $(HANDOFF_PROBE_DIR)/pins.log
-	python3 scripts/handoff.py --out $(HANDOFF_PROBE_DIR)/out dsb_top_pins.csv=$(TOP_PIN_LIST) \
+	python3 scripts/handoff.py --out $(HANDOFF_PROBE_DIR)/out --release $(RELEASE) dsb_top_pins.csv=$(TOP_PIN_LIST) \
 	  dsb_top.lef=$(HANDOFF_PROBE_DIR)/missing.lef 2> $(HANDOFF_PROBE_DIR)/handoff.log; test $$? -eq 1
 	grep -q 'missing.lef is missing or empty' $(HANDOFF_PROBE_DIR)/handoff.log
 	test ! -e $(HANDOFF_PROBE_DIR)/out -a ! -e $(HANDOFF_PROBE_DIR)/out.new
+	python3 scripts/handoff.py --out $(HANDOFF_PROBE_DIR)/out --release dsb_top_pins.csv=$(TOP_PIN_LIST) \
+	  pins.csv=$(TOP_PIN_LIST) 2> $(HANDOFF_PROBE_DIR)/release.log; test $$? -eq 1
+	grep -q 'release dsb_top_pins.csv=.* is not a release number' $(HANDOFF_PROBE_DIR)/release.log
+	test ! -e $(HANDOFF_PROBE_DIR)/out -a ! -e $(HANDOFF_PROBE_DIR)/out.new
 	{ cat $(HANDOFF_WORK)/dsb_slice_func.sdc; echo 'source $(SIGNOFF_HOME)/sdc.tcl'; } > $(HANDOFF_PROBE_DIR)/sources.sdc
-	python3 scripts/handoff.py --out $(HANDOFF_PROBE_DIR)/out dsb_top_pins.csv=$(TOP_PIN_LIST) \
+	python3 scripts/handoff.py --out $(HANDOFF_PROBE_DIR)/out --release $(RELEASE) dsb_top_pins.csv=$(TOP_PIN_LIST) \
 	  dsb_slice_func.sdc=$(HANDOFF_PROBE_DIR)/sources.sdc 2> $(HANDOFF_PROBE_DIR)/sources.log; test $$? -eq 1
 	grep -q 'sources.sdc:[0-9]* reads a file outside the package: source ' $(HANDOFF_PROBE_DIR)/sources.log
 	test ! -e $(HANDOFF_PROBE_DIR)/out -a ! -e $(HANDOFF_PROBE_DIR)/out.new
@@ -205,10 +232,10 @@ handoff-probe: $(TOP_DIR)/6_final.def $(TOP_PIN_LIST) $(HANDOFF_WORK)/dsb_slice_
 	python3 scripts/scan_order.py --netlist $(HANDOFF_PROBE_DIR)/cut_chain.v --top dsb_slice \
 	  --models $(HANDOFF_SCAN_MODELS) --out $(HANDOFF_PROBE_DIR)/scan.csv 2> $(HANDOFF_PROBE_DIR)/scan.log; test $$? -eq 1
 	grep -q 'net probe_cut is undriven' $(HANDOFF_PROBE_DIR)/scan.log
-	@echo "PASS the pin list stops on a pin off the edge and on a missing placement, the collector on a missing file"
-	@echo "PASS and on an SDC that sources a file, the SDC load on a sourced file and a missing port, the budgets on"
-	@echo "PASS delays without a reference register, the feed points on a point off its strap, and the scan order on a"
-	@echo "PASS cut chain"
+	@echo "PASS the pin list stops on a pin off the edge and on a missing placement, the collector on a missing file,"
+	@echo "PASS on a release that is not a number and on an SDC that sources a file, the SDC load on a sourced file and"
+	@echo "PASS a missing port, the budgets on delays without a reference register, the feed points on a point off its"
+	@echo "PASS strap, and the scan order on a cut chain"
 
 # FULL SIGN-OFF
 # Runs outside CI and takes hours. Every level is rebuilt in a fresh clone of

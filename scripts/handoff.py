@@ -104,9 +104,14 @@ def read_made(path):
 def main():
     parser = argparse.ArgumentParser(description='copy the hand-off files into one folder with a manifest')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--release', required=True, help='release number written into the manifest, such as 1.2')
     parser.add_argument('--made', help='table of file patterns and how each file was made')
     parser.add_argument('files', nargs='+', metavar='NAME=SOURCE')
     args = parser.parse_args()
+
+    # With the release left empty, the option takes the first file as its value.
+    if not re.fullmatch(r'[0-9]+(\.[0-9]+)*', args.release):
+        fail(f'release {args.release} is not a release number such as 1.2')
 
     pairs = []
     for item in args.files:
@@ -150,7 +155,7 @@ def main():
         os.makedirs(os.path.dirname(os.path.join(staging, name)), exist_ok=True)
         digest = copy_with_hash(source, os.path.join(staging, name))
         rows.append({'file': name, 'bytes': os.path.getsize(source), 'sha256': digest, 'source': source,
-                     'made': made.get(name, ''), 'commit': commit, 'tree': state})
+                     'made': made.get(name, ''), 'release': args.release, 'commit': commit, 'tree': state})
     with open(os.path.join(staging, 'manifest.csv'), 'w', newline='') as out:
         writer = csv.DictWriter(out, fieldnames=list(rows[0]))
         writer.writeheader()
@@ -160,9 +165,9 @@ def main():
 
     for row in rows:
         print(f'{row["bytes"]:>12}  {row["file"]}')
-    print(f'handoff: {len(rows)} files of commit {commit[:12]} ({state}) in {args.out}')
     if changed:
         print(f'handoff: note that the tree differs from {commit[:12]}: {", ".join(line[3:] for line in changed)}')
+    print(f'handoff: release {args.release}, {len(rows)} files of commit {commit[:12]} ({state}) in {args.out}')
 
 
 if __name__ == '__main__':
