@@ -9,7 +9,7 @@ ECO_THRESHOLD := 3
 ECO_OLD_THRESHOLD := 2
 
 .PHONY: eco-tree eco-synth eco-top eco-final eco-equiv eco-images eco-flat eco-scan-sim eco-xprop \
-  eco-route-check eco-equiv-probe test-depth-eco
+  eco-route-check eco-equiv-probe test-depth-eco eco-probes
 
 # PATCHED TREE
 # The frozen release keeps rtl/ and tb/. The change is a patch, applied here to
@@ -131,3 +131,10 @@ eco-equiv-probe: $(ECO_TOP_DIR)/6_final.odb
 # The bench's depth test on the patched copy, with the patched bench.
 test-depth-eco: $(ECO_TREE)/patched
 	env RTL_DIR=$(ECO_TREE)/rtl BENCH_DIR=$(ECO_TREE)/tb DEPTH_BUILD=build/bench/eco_depth bash tests/depth/run.sh 6 14
+
+# BENCH PROBES
+# The locked bench must fail on the ECO's RTL in its cmd_full check, and the
+# patched bench on release 1.1's RTL, where a sender two cycles late overfills
+# a queue.
+eco-probes: $(ECO_TREE)/patched
+	bash tests/eco/probes.sh

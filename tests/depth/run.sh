@@ -7,6 +7,7 @@ depths=("$@")
 if [ ${#depths[@]} -eq 0 ]; then
   depths=(6 14)
 fi
+bench=${BENCH_DIR:-tb}
 runs=("+test=single_queue" "+test=random +seed=1" "+test=random +seed=2 +pulses=1")
 failures=0
 
@@ -17,7 +18,7 @@ design_files() {
 for depth in "${depths[@]}"; do
   # The bench cannot override parameters, so each depth builds from its own
   # copy of rtl/ with the package edited.
-  dir=build/bench/depth$depth
+  dir=${DEPTH_BUILD:-build/bench/depth}$depth
   rm -rf "$dir"
   mkdir -p "$dir"
   cp -r "${RTL_DIR:-rtl}" "$dir/rtl"
@@ -30,9 +31,9 @@ for depth in "${depths[@]}"; do
   {
     design_files | sed "s#^rtl/#$dir/rtl/#"
     echo macros/fakeregfile_128x64.v
-    echo tb/dsb_tb_icg.sv
-    echo tb/dsb_ref_model.sv
-    echo tb/dsb_top_tb.sv
+    echo "$bench/dsb_tb_icg.sv"
+    echo "$bench/dsb_ref_model.sv"
+    echo "$bench/dsb_top_tb.sv"
   } > "$dir/files.f"
 
   if ! verilator --cc --main --exe --timing --build -O1 --x-initial unique --x-assign unique -Wno-fatal \
