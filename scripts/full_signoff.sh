@@ -52,16 +52,20 @@ step checkout git clone --quiet --no-checkout . "$TREE"
 step checkout-commit git -C "$TREE" checkout --quiet --detach "$commit"
 
 # LAYOUT OF BOTH LEVELS TO GDS
+# Release 1.1's top is rebuilt from its frozen scripts as the ECO's start.
 step slice-layout in_tree "$MAKE_RUN" slice slice-final
 step top-layout in_tree "$MAKE_RUN" top-final build/top/dsb_top.sources.toml
+step eco-layout in_tree "$MAKE_RUN" eco-tree eco-final eco-synth
 
 # OWN CHECKS
+# The top's checks run on the ECO's top, which is release 1.2's.
 step floorplan-check in_tree "$MAKE_RUN" floorplan-check
 step scan-sim-slice in_tree "$MAKE_RUN" scan-sim-slice
-step scan-sim-top in_tree "$MAKE_RUN" scan-sim-top
+step eco-scan-sim in_tree "$MAKE_RUN" eco-scan-sim
 step xprop-slice in_tree "$MAKE_RUN" xprop-slice
-step xprop-top in_tree "$MAKE_RUN" xprop-top
-step flat-check in_tree "$MAKE_RUN" flat-timing flat-check
+step eco-xprop in_tree "$MAKE_RUN" eco-xprop
+step eco-flat-check in_tree "$MAKE_RUN" eco-flat
+step eco-equiv in_tree "$MAKE_RUN" eco-equiv
 
 # SIGN-OFF
 # The slice runs first, because the top's check of its levels reads the
@@ -75,7 +79,7 @@ if ! grep -qvE '^[[:space:]]*(#|$)' "$TREE/tb/pending"; then
 fi
 echo "sign-off options: ${bars[*]}"
 step signoff-slice in_tree "$SIGNOFF" run signoff/dsb_slice.toml -j "$THREADS" "${bars[@]}" --out build/signoff/dsb_slice
-step signoff-top in_tree "$SIGNOFF" run signoff/dsb_top.toml -j "$THREADS" "${bars[@]}" --out build/signoff/dsb_top
+step signoff-top-eco in_tree "$SIGNOFF" run signoff/dsb_top_eco.toml -j "$THREADS" "${bars[@]}" --out build/signoff/dsb_top_eco
 
 echo "signoff: ${passed} passed, ${failed} failed, commit $commit, ${SECONDS} s"
 if [ "$failed" -ne 0 ]; then
