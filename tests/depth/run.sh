@@ -36,7 +36,8 @@ for depth in "${depths[@]}"; do
     echo "$bench/dsb_top_tb.sv"
   } > "$dir/files.f"
 
-  if ! verilator --cc --main --exe --timing --build -O1 --x-initial unique --x-assign unique -Wno-fatal \
+  if ! verilator --cc --main --exe --timing --build -O1 --output-groups 4 --output-split-cfuncs 1000 \
+       --x-initial unique --x-assign unique -Wno-fatal \
        -Wno-lint -Wno-style -j 4 --top-module dsb_top_tb -f "$dir/files.f" --Mdir "$dir/obj" -o bench \
        > "$dir/build.log" 2>&1; then
     echo "depth $depth: build failed, see $dir/build.log"
