@@ -7,6 +7,9 @@ and the corners, the clock and power plans, and the design's own hazards. R1 to
 R10 are the faults found then, and C1 to C3 were found later. Where a later
 change replaced a fix, the row points to it. D1 to D5 are the changes that the
 design work made to the architecture, each worked through in the same way.
+E1 to E6 come from one pass over the ``cmd_full`` ECO of release 1.2 (Plan,
+ECO after release 1.1), working the new rule through the place counters cycle
+by cycle.
 Every fix is in the Plan and the Interface note as they now stand.
 
 The bench's ten runs (workload, latency, single queue, reset, credits,
@@ -319,6 +322,56 @@ what it found. The plan's Power and Clock sections carry every fix.
      - reset runs of the bench, unchanged; the gate assertions in every
        bench run; a copy gated by a registered enable fails them in all 12
        runs (r15)
+   * - E1
+     - A bench patch that moves only the ``cmd_full`` run's driver and the
+       workload to the flag of ``c-2`` leaves the reset run's queue fill on
+       the flag of ``c-1``. With the new threshold that sender stops at 44 of
+       45 places, and the run fails its exact count.
+     - high
+     - One flag two cycles late, used by every descriptor sender of the
+       patched bench.
+     - the patched bench's reset and credits runs on the ECO's RTL and
+       netlist (sign-off's bench and gatesim of ``dsb_top_eco``, r17)
+   * - E2
+     - ``dsb_top_eco`` has no row in ``runs/signoff.csv``, and a release run
+       cannot record, so the first release run fails the record check.
+     - medium
+     - One whole run of the ECO's configuration with ``--record``, committed
+       before the release run.
+     - sign-off of ``dsb_top_eco`` with ``--release`` (r17)
+   * - E3
+     - An ECO stage that extracts before it saves writes DEF and GDS without
+       the router's patches on the nets routed again, and drc and routing
+       fail.
+     - medium
+     - The ECO stage writes the database and DEF after routing, before
+       extraction, and the GDS is streamed from that DEF.
+     - sign-off's drc and routing of ``dsb_top_eco`` (r17)
+   * - E4
+     - The rule worded as "not if high in ``c-2``" forbids a transfer that a
+       processor on release 1.1's rule makes when the flag fell in ``c-1``, so
+       that processor would break the new rule. It also fills only
+       ``WINDOW_DEPTH + 31`` places.
+     - low
+     - The rule forbids a transfer only when the flag was high in both
+       ``c-1`` and ``c-2``, and the Interface note states the lost place.
+     - the patched bench, with every sender on ``c-2`` and one on ``c-1``
+       (r17)
+   * - E5
+     - The depth test always compiles the locked bench, so release 1.2 is
+       never run at depths 6 and 14, and pointed at the patched RTL it fails
+       on the model's old threshold.
+     - low
+     - The depth test takes the bench's folder too, and ``make
+       test-depth-eco`` runs the patched copy.
+     - the depth test on the ECO's copy at depths 6 and 14 (r17)
+   * - E6
+     - The protocol model still checks release 1.1's rule, so it says nothing
+       of the new one.
+     - low
+     - The model takes the threshold and the processor's lag as constants
+       and checks the new rule.
+     - ``make model`` (r17)
 
 Open points
 -----------

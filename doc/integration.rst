@@ -10,16 +10,21 @@ are in the Plan.
 
 Figures below come from the layout of r11 (release 1.0) unless another run is
 named. The clock, the port budgets' margins, the drop and the power were
-measured again on release 1.1's layout (r16); the others were not. Each
+measured again on release 1.1's layout (r16), and flat timing and sign-off
+again on release 1.2's (r17); the others were not. Each
 figure names its run, and ``runs/`` holds the records.
 
 Hand-off package
 ----------------
 
-``make handoff`` builds the package into ``build/handoff/`` from the routed
-databases of the commit, and ``manifest.csv`` gives each file's size, SHA-256,
-source, how it was made and the commit, with a note when the tree differed
-from that commit. The folder is replaced only when every file is in it.
+``make handoff`` builds the package of release 1.2 into ``build/handoff/``:
+the unchanged slice from ``build/slice``, and the top after the ECO of release
+1.2 from ``build/eco/top``, with flat timing of that top and the slices. The
+ECO rewires metal only, so the top's bumps and feed points still come from
+release 1.1's floorplan stage. ``manifest.csv`` gives each file's size,
+SHA-256, source, how it was made, the release and the commit, with a note
+when the tree differed from that commit. The folder is replaced only when
+every file is in it.
 
 .. list-table::
    :header-rows: 1
@@ -385,13 +390,28 @@ Usage rules
 The block relies on its neighbours for these rules. The Interface note states
 each once, with its exact cycle terms and what happens when one is broken.
 
-* The command processor does not transfer a descriptor for a queue whose
-  ``cmd_full`` bit was high in the cycle before (Interface, Places and
-  ``cmd_full``).
+* The command processor does not transfer a descriptor for queue ``q`` in
+  cycle ``c`` if ``cmd_full[q]`` was high in both cycle ``c-1`` and cycle
+  ``c-2`` (Interface, Places and ``cmd_full``). This is release 1.2's rule:
+  ``cmd_full`` now rises at three free places, so a processor that reads the
+  flag two cycles late still finds a place for every descriptor and can fill
+  all ``WINDOW_DEPTH + 32`` places. A processor built for release 1.1, which
+  stops after a cycle with the flag high, keeps the new rule too and loses one
+  place per queue.
 * Producers and the command processor keep the four generation rules
   (Interface, Generations).
 * Every consumer queue takes a descriptor in every cycle in which its
   ``iss_valid`` bit is high, because the issue ports have no ready.
+
+Later changes
+-------------
+
+Release 1.2 changed the flags' threshold by moving one input pin in each of
+the 32 ``cmd_full`` cones onto another net of the same cone (r17). The block
+has no spare cells. A later metal-only change can therefore only rewire the
+cells that are already placed (and the 14 tie cells, which all drive slice
+identities and constant issue bits), and any change that needs a new gate
+must take filler sites, which changes the base layers.
 
 Test
 ----

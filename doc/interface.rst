@@ -259,17 +259,25 @@ Each queue has ``WINDOW_DEPTH + 32`` places (45 at the depth of 13). A place
 is taken when the link transfers a descriptor for the queue, and freed when the
 queue issues a descriptor.
 
-``cmd_full[q]`` is high in cycle ``t+2`` exactly when at most two places of
+``cmd_full[q]`` is high in cycle ``t+2`` exactly when at most three places of
 queue ``q`` are free, counting every descriptor for ``q`` transferred in cycles
 up to ``t`` and every issue of ``q`` in cycles up to ``t``. The count takes a
 transfer from the link buffer's register, not from the pins, and an issue from
 the registered credit return of the slice, which is why both are two cycles
 behind the flag.
 
-The command processor must not transfer a descriptor for queue ``q`` in a
-cycle if ``cmd_full[q]`` was high in the cycle before. While it keeps that rule,
-every descriptor finds a place, and ``cmd_ready`` is high in every cycle from
-the end of the reset sweep on.
+The command processor must not transfer a descriptor for queue ``q`` in cycle
+``c`` if ``cmd_full[q]`` was high in both cycle ``c-1`` and cycle ``c-2``. A
+processor that acts on the flag two cycles late keeps this rule, and can fill
+all ``WINDOW_DEPTH + 32`` places of a queue. While the rule is kept, every
+descriptor finds a place, and ``cmd_ready`` is high in every cycle from the end
+of the reset sweep on.
+
+A processor that keeps release 1.1's rule (no transfer for ``q`` in cycle ``c``
+if ``cmd_full[q]`` was high in cycle ``c-1``) keeps the rule above too, but
+fills only ``WINDOW_DEPTH + 31`` places, because the flag now rises one place
+earlier. In release 1.1 the flag rose at two free places, and that rule was the
+one stated.
 
 A descriptor sent against the rule to a queue with no free place is still
 transferred. It waits at the head of the link until an issue of its queue frees

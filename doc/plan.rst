@@ -13,8 +13,10 @@ places the hardened partition ``dsb_slice`` four times. Each slice holds eight
 queues. Port-level behaviour is specified in the Interface note, which this
 plan follows.
 
-Release 1.1, commit 6a14d6c, is signed off at both levels (r16); release
-1.0, commit 7a9cc54, was (r13). Both levels are routed to GDS at full size,
+Release 1.2 is the slice of release 1.1 and the top of release 1.1 after a
+metal-only ECO that moves ``cmd_full`` to three free places (section ECO after
+release 1.1, r17). Release 1.1, commit 6a14d6c, is signed off at both levels
+(r16); release 1.0, commit 7a9cc54, was (r13). Both levels are routed to GDS at full size,
 flat timing meets every path across both levels, and every slice port meets
 its budget in all four placements (r16). A figure
 measured by a run names it (records in ``runs/``). Every other figure is
@@ -1006,8 +1008,8 @@ Targets and status
      - status
    * - clock in ``func``
      - 909 ps at SS with 5% OCV, hold at SS and FF
-     - sign-off: slice +25.8 ps setup at SS and +10.6 ps hold, top
-       +5.1 ps and +10.0 ps (r13); flat timing +5.8 ps and +10.4 ps (r11)
+     - sign-off: slice +24.9 ps setup at SS and +14.9 ps hold, top
+       +29.5 ps and +5.4 ps (r17); flat timing +25.1 ps and +6.2 ps (r17)
    * - token rate (``tokens_per_kcycle``)
      - at least 1,990
      - 2,000 in the bench's workload run
@@ -1019,23 +1021,23 @@ Targets and status
      - 7 in the bench's latency run
    * - clock insertion and skew
      - at most 650 ps and 120 ps
-     - 601.5 ps and 68.8 ps at SS in flat timing (r11)
+     - 623.4 ps and 55.6 ps at SS in flat timing (r17)
    * - static drop
      - 3% per rail, 2.5% top and 0.5% slice
-     - sign-off's ir: top 2.041% + slice 0.252% on ``VDD``, 2.229% +
-       0.304% on ``VSS`` (r11)
+     - sign-off's ir: top 0.847% + slice 0.193% on ``VDD``, 0.925% +
+       0.192% on ``VSS`` (r17)
    * - SLVT share
      - at most 35% of cells
-     - top 29.9%, slice 4.8% (r11)
+     - top 30.0% (r17), slice 2.4% (r16)
    * - slice utilization
      - 62%
-     - 61.9% at the floorplan, 64% placed, 70% routed (r11)
+     - 62.2% of the core at the floorplan, 70.7% routed (r16)
    * - outline
      - 2:1, channels at most 12 um
      - 483.300 x 241.650 um, channels 11.988 um, south strip 8.064 um (r04)
 
-The bench figures come from sign-off's bench check in the release run, on
-the RTL and bench of commit b9dfca5.
+The bench figures come from sign-off's bench check of ``dsb_top_eco``, on the
+patched RTL and bench of release 1.2 (r17).
 
 RTL freeze
 ----------
@@ -1065,3 +1067,48 @@ command bus, which changes with every command to any slice, onto the write
 data of all 104 window entries in every cycle while a slice's own
 ``cmd_valid`` is high in 22.5% of them. None of them changes what is seen at
 the ports, and the bench passes unchanged.
+
+ECO after release 1.1
+---------------------
+
+The command processor gains a register stage on its side of the link, so it
+acts on ``cmd_full`` a cycle later than release 1.1 allows. Release 1.2 moves
+the flag's threshold from two free places to three, and the processor's rule
+becomes: no transfer for queue ``q`` in cycle ``c`` if ``cmd_full[q]`` was high
+in both ``c-1`` and ``c-2`` (Interface note, Places and ``cmd_full``). A
+processor that reads the flag two cycles late can fill all ``WINDOW_DEPTH + 32``
+places. One that keeps release 1.1's rule stops one place short. The place
+count still stops at -2, the workload still sustains one command per cycle,
+and nothing else at the ports changes.
+
+In the RTL only the 32 comparators behind ``cmd_full`` in ``dsb_cmd_in.sv``
+change. No port, register, clock gate, scan chain, budget or slice changes, so
+the change is made as an ECO on release 1.1's routed top, and the slice's
+layout and sign-off stand:
+
+- Release 1.1's RTL, flow scripts and bench stay as they are, and make rebuilds
+  its routed top (``build/top``) as the ECO's start database.
+- ``eco/rtl.patch`` and ``eco/bench.patch`` hold the change of the RTL and of
+  the bench. ``make eco-tree`` applies them to a copy of ``rtl/`` and ``tb/``
+  in ``build/eco/tree``, and ``designs/dsb_top_eco.json`` names the copy.
+- ``eco/cones.py`` finds each flag register's D cone in the start netlist,
+  evaluates it over every assignment of its register inputs with the kit's
+  Liberty functions, and lists the one-pin changes that give the new
+  threshold. It takes a change that moves an input pin of a cell that feeds
+  only the cone onto another net of the same cone, so that no cell is added
+  and no tie cell is needed.
+- ``eco/cmd_full.tcl`` finds each register, its cone, the cell and both nets
+  again by query on the start database, moves the pins, routes the touched
+  nets again and writes the database and DEF before extraction, which drops
+  the router's patches (``make eco-top``). No cell is moved, so the fill stands.
+- The patched RTL is synthesized (``make eco-synth``) as sign-off's reference,
+  and the ECO's netlist is proved equal to the patched RTL (``make
+  eco-equiv``).
+- ``signoff/dsb_top_eco.toml`` includes the same locked limits, runs the
+  patched RTL and bench, and holds a ``[frozen]`` table against the start
+  database and its own goals on cells added, removed and moved and on nets
+  routed again.
+
+Release 1.2 is the unchanged slice and the ECO's top. ``make signoff``
+rebuilds release 1.1's levels and the ECO from a clean checkout and signs off
+``dsb_slice`` and ``dsb_top_eco``.

@@ -169,6 +169,16 @@ router's, where a global route was run.
      - n/a
      - 0
      - 7,933 (top), 12,968 (slice, sign-off)
+   * - `r17 <r17_cmd_full_eco.rst>`_
+     - dsb_top_eco
+     - 47c1e94 (record in the release commit)
+     - release 1.2: metal-only ECO of the cmd_full cones on release 1.1's routed top; whole sign-off at both levels
+     - +29.5 (top), +24.9 (slice), sign-off
+     - 0
+     - +5.4 (top), +14.9 (slice), sign-off
+     - n/a
+     - 0
+     - 7,933 (top), 12,968 (slice, sign-off)
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later

@@ -10,51 +10,58 @@ store, the lookups and the command steering; `dsb_slice` is a hardened
 partition placed four times. There is one clock, `clk`, and a synchronous
 reset, `rst_n`.
 
-![Routed top level: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r16.png)
+![Routed top level of release 1.2: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r17.png)
 
-**Status: release 1.1, signed off at both levels.** Release 1.1 is commit
-6a14d6c. It gates every register-file macro's clocks by its use, an empty
-window entry's dynamic state and the slice's command register, which takes
-the block's power on sign-off's workload from 366.9 mW (release 1.0) to 160.78
-mW, against the target of 257 mW ([r14](runs/r14_power_breakdown.rst),
-[r15](runs/r15_memory_clock_gating.rst), [r16](runs/r16_release.rst)). One
-`make signoff` from a clean checkout of that commit rebuilt both levels to
-GDS, ran the project's own checks (floorplan, scan shift, four-state
-simulation, flat timing) and the whole `signoff run` with its release bars,
-and gave SIGNOFF PASS on the slice (29 checks passed) and on the top (31
-checks passed), with the own checks passing, in 9,162 s
-([r16](runs/r16_release.rst)). Flat timing meets every path across both levels and every
-slice port budget in all four placements. `tb/pending` is empty. Sign-off's
-drc samples windows, and not every window of either level has been drawn
-(below). The figures come from the run named beside each.
+**Status: release 1.2, sign-off runs passed at both levels; the release run
+from a clean checkout is in progress.** Release 1.2 moves `cmd_full` from two
+free places to three, so that a command processor that reads the flag two
+cycles late still finds a place for every descriptor (doc/interface.rst,
+Places and `cmd_full`). It is release 1.1's slice and release 1.1's routed top
+after a metal-only ECO ([r17](runs/r17_cmd_full_eco.rst)): 32 input pins moved
+within the flags' D cones, 64 nets routed again, no cell added, moved or
+removed. The RTL and bench changes are patches in `eco/`, which make applies
+to a copy of the tree, and the frozen release's RTL, scripts and bench are
+unchanged. Whole sign-off runs gave SIGNOFF PASS on `dsb_slice` (29 checks)
+and on `dsb_top_eco` (31 checks, the frozen table and the ECO's goals
+included), with the top's setup and hold slack and its power as in release
+1.1 ([r17](runs/r17_cmd_full_eco.rst)).
 
-Release 1.0 is commit 7a9cc54 ([r13](runs/r13_release.rst)), and it stays
-buildable from its own checkout.
+| release | commit | what it is | how it is built |
+|---|---|---|---|
+| 1.2 | the commit that adds `dsb_top_eco` to `runs/signoff.csv` | `cmd_full` at three free places, ECO on 1.1's routed top | `make signoff` (or `make eco-final` after `make slice slice-final top-final`) |
+| 1.1 | 6a14d6c | clock gating of the memories, the empty entries and the command register | `make signoff` on its own checkout; its top is also rebuilt here as the ECO's start |
+| 1.0 | 7a9cc54 | first signed-off release | `make signoff` on its own checkout ([r13](runs/r13_release.rst)) |
 
-| power on sign-off's workload | release 1.0 (7a9cc54) | release 1.1 (6a14d6c) |
-|---|---|---|
-| `dsb_top` `power_mw`, four slices included | 366.9 mW ([r13](runs/r13_release.rst)) | 160.78 mW ([r16](runs/r16_release.rst)) |
-| `dsb_slice` `power_mw` | 54.1 mW ([r13](runs/r13_release.rst)) | 22.44 mW ([r16](runs/r16_release.rst)) |
+Release 1.1 was signed off at both levels by `make signoff` on a clean
+checkout of 6a14d6c in 9,162 s ([r16](runs/r16_release.rst)). Sign-off's drc
+samples windows, and not every window of either level has been drawn (below).
+The figures come from the run named beside each.
+
+| power on sign-off's workload | release 1.0 (7a9cc54) | release 1.1 (6a14d6c) | release 1.2 |
+|---|---|---|---|
+| `dsb_top` `power_mw`, four slices included | 366.9 mW ([r13](runs/r13_release.rst)) | 160.78 mW ([r16](runs/r16_release.rst)) | 160.78 mW ([r17](runs/r17_cmd_full_eco.rst)) |
+| `dsb_slice` `power_mw` | 54.1 mW ([r13](runs/r13_release.rst)) | 22.44 mW ([r16](runs/r16_release.rst)) | 22.44 mW, the same slice ([r17](runs/r17_cmd_full_eco.rst)) |
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's setup slack: slice +24.9 ps, top +29.5 ps; flat timing +25.1 ps | [r16](runs/r16_release.rst) |
-| hold at the fast corner, 8 ps uncertainty | met | sign-off: slice +14.9 ps, top +5.4 ps; flat timing +6.2 ps | [r16](runs/r16_release.rst) |
-| slice port budgets in all four placements | met, with margin | every group met, by 17.1 ps at least late and 24.3 ps early (flat timing) | [r16](runs/r16_release.rst) |
-| token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency, [r16](runs/r16_release.rst) |
-| tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload, [r16](runs/r16_release.rst) |
-| commands sustained | 995 per 1,000 cycles | 1,000 | bench, test=workload, [r16](runs/r16_release.rst) |
-| power on sign-off's workload | at most 257 mW at the top, four slices included (30% below release 1.0) | 160.78 mW, with each slice at 22.44 mW (366.9 mW and 54.1 mW in release 1.0) | [r16](runs/r16_release.rst), [r14](runs/r14_power_breakdown.rst) |
+| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's setup slack: slice +24.9 ps, top +29.5 ps (release 1.1: the same); flat timing +25.1 ps | [r17](runs/r17_cmd_full_eco.rst) |
+| hold at the fast corner, 8 ps uncertainty | met | sign-off: slice +14.9 ps, top +5.4 ps (release 1.1: the same); flat timing +6.2 ps | [r17](runs/r17_cmd_full_eco.rst) |
+| slice port budgets in all four placements | met, with margin | every group met, by 17.1 ps at least late and 24.3 ps early (flat timing) | [r17](runs/r17_cmd_full_eco.rst) |
+| token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | patched bench, test=latency, [r17](runs/r17_cmd_full_eco.rst) |
+| tokens sustained | 1,990 per 1,000 cycles | 2,000 | patched bench, test=workload, [r17](runs/r17_cmd_full_eco.rst) |
+| commands sustained | 995 per 1,000 cycles | 1,000 | patched bench, test=workload, [r17](runs/r17_cmd_full_eco.rst) |
+| power on sign-off's workload | at most 257 mW at the top, four slices included (30% below release 1.0) | 160.78 mW, with each slice at 22.44 mW (release 1.1: the same; release 1.0: 366.9 mW and 54.1 mW) | [r17](runs/r17_cmd_full_eco.rst), [r14](runs/r14_power_breakdown.rst) |
 | slice utilization | 62% | 62.2% of the core at floorplan (cells, taps and macros), 70.7% routed | [r16](runs/r16_release.rst) |
-| outline (goal of the locked limits) | 2:1 rectangle, top at most 116,790 um2, slice 20,660 um2 | 483.300 x 241.650 um (116,789 um2), slice 186.624 x 110.700 um (20,659 um2) | [r16](runs/r16_release.rst) |
+| outline (goal of the locked limits) | 2:1 rectangle, top at most 116,790 um2, slice 20,660 um2 | 483.300 x 241.650 um (116,789 um2), slice 186.624 x 110.700 um (20,659 um2) | [r17](runs/r17_cmd_full_eco.rst) |
 | channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
-| clock insertion and skew across both levels | 650 ps and 120 ps | 623.4 ps and 55.6 ps at SS (flat timing) | [r16](runs/r16_release.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 0.847% + slice 0.193% = 1.040% on VDD, 0.925% + 0.192% = 1.117% on VSS | [r16](runs/r16_release.rst) |
-| SLVT share | at most 35% of cells | top 30.0%, slice 2.4% (`scripts/check_vt.py`) | [r16](runs/r16_release.rst) |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor (99 here, 97 in r12) is `\|held` stuck at 1 in `dsb_issue.sv`, the issue port's order after an idle cycle, which the specification leaves free | [r16](runs/r16_release.rst), [r12](runs/r12_mutants.rst) |
-| equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers) | `make slice-equiv top-equiv`, [tools/README.rst](tools/README.rst) |
+| clock insertion and skew across both levels | 650 ps and 120 ps | 623.4 ps and 55.6 ps at SS (flat timing) | [r17](runs/r17_cmd_full_eco.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 0.847% + slice 0.193% = 1.040% on VDD, 0.925% + 0.192% = 1.117% on VSS | [r17](runs/r17_cmd_full_eco.rst) |
+| SLVT share | at most 35% of cells | top 30.0%, slice 2.4% (`scripts/check_vt.py`) | [r17](runs/r17_cmd_full_eco.rst), slice [r16](runs/r16_release.rst) |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor (99 here, 97 in r12) is `\|held` stuck at 1 in `dsb_issue.sv`, the issue port's order after an idle cycle, which the specification leaves free; the ECO's top with the patched RTL and bench: 30 of 30 and 19 of 20, the same survivor | [r16](runs/r16_release.rst), [r17](runs/r17_cmd_full_eco.rst), [r12](runs/r12_mutants.rst) |
+| equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers); the ECO's top proved equal to the patched RTL, and not equal to release 1.1's | `make slice-equiv top-equiv eco-equiv eco-equiv-probe`, [r17](runs/r17_cmd_full_eco.rst) |
+| ECO of release 1.2 (goals of `signoff/dsb_top_eco.toml`) | no cell moved; cells added, removed and nets routed again within the ECO's own count | 0 moved, 0 added, 0 removed, 0 resized, 64 nets routed again; frozen: ports, pins, pin order, outline, clock tree, placement, base layers and M5 to M9 unchanged | [r17](runs/r17_cmd_full_eco.rst) |
 | cells per slice | about 64,000 | 63,372 synthesized at `WINDOW_DEPTH` 13 | [r16](runs/r16_release.rst) |
-| top's own cells | about 26,000 | 37,952 synthesized | [r16](runs/r16_release.rst) |
+| top's own cells | about 26,000 | 37,952 synthesized, the layout of release 1.1 and 1.2; 38,013 in the patched RTL's synthesis, sign-off's reference | [r16](runs/r16_release.rst), [r17](runs/r17_cmd_full_eco.rst) |
 
 Release 1.1 closes the power recovery of the memories' clocks
 ([r14](runs/r14_power_breakdown.rst), [r15](runs/r15_memory_clock_gating.rst),
@@ -65,14 +72,20 @@ moved by up to 53 ps against release 1.0 where a few ps were aimed at, the
 slices' clock trees and the window entries' write-data selection are the
 next power items and each is above 2% of the total, the
 top's hold at FF is +5.4 ps at sign-off and +6.2 ps in flat timing, and top
-control mutant 99 survives (r12 gives the reason).
+control mutant 99 survives (r12 gives the reason). Of release 1.2
+([r17](runs/r17_cmd_full_eco.rst)): the bench's senders all work at the limit
+of the new rule, and one that reads only the flag of two cycles before is not
+run alone; only the reset and credits runs fill a queue to its last place;
+the protocol models run far below the real 45 places; and the ECO leaves the
+gates of the old comparator term in place where they still feed the cone.
 
-The hand-off package (`make handoff`, [doc/integration.rst](doc/integration.rst))
-holds, for each level, the GDS, LEF abstract, Liberty at SS, TT and FF,
+The hand-off package of release 1.2 (`make handoff`,
+[doc/integration.rst](doc/integration.rst)) holds the unchanged slice and the
+ECO's top, for each level the GDS, LEF abstract, Liberty at SS, TT and FF,
 netlist, SPEF, standalone SDCs of `func` and `shift`, pin order and scan
 order, with the slice's budgets and pin places in all four placements, the
-top's feed points, and the flat timing reports, under a manifest of checksums
-and the commit. The slice's SS Liberty view carries its input budgets (doc/integration.rst, Port budgets).
+top's feed points, and the flat timing reports, under a manifest of checksums,
+the release and the commit. The slice's SS Liberty view carries its input budgets (doc/integration.rst, Port budgets).
 
 ## RTL freeze
 
@@ -100,12 +113,13 @@ slice, supplies up to M9 at the top.
 | `macros/` | our behavioural model of the `fakeregfile_128x64` macro |
 | `tb/` | self-checking top-level testbench and its transaction-level reference model |
 | `tests/` | the bench at window depths 6 and 14; the floorplan check's bad input |
+| `eco/` | release 1.2's ECO: the RTL and bench patches, the cone evaluation and the ECO script on the routed top |
 | `formal/` | Murphi models of the token, flag-store and lookup protocol (`make model`, results in `doc/models.rst`) |
 | `constraints/` | SDC of both levels, with the mode taken from `SIGNOFF_MODE` |
 | `flow/` | floorplan, power grid, scan, placement and view scripts of both levels |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | CI driver and the project's own checks |
-| `signoff/`, `designs/` | sign-off configurations, the specification's locked limits, open items |
+| `signoff/`, `designs/` | sign-off configurations (`dsb_top_eco` for release 1.2), the specification's locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes, model results |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -131,25 +145,32 @@ detailed routing and GDS, `signoff run --early` on each placed DEF, the
 floorplan, slack, router, SLVT and equivalence checks, scan shift and
 four-state simulation of the final netlists,
 flat timing across both levels, and the probes that show each own check
-failing on a bad input. The function checks and the depth test run beside
+failing on a bad input. For release 1.2 it also applies the patches of
+`eco/` to a copy of the tree, runs `signoff run --only lock,design,bench` of
+`signoff/dsb_top_eco.toml` and the patched bench at depths 6 and 14, runs the
+ECO on the routed top to GDS, and checks its router report, slack and
+equivalence with the patched RTL. The function checks and the depth test run beside
 the layout, and the slice's checks beside the top's layout, each lane at a
-pinned thread count. It ends with a count of passed and failed steps (31 of
-31 passed in 1,752 s on a fresh clone, r11).
+pinned thread count. It ends with a count of passed and failed steps.
 
 Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
 comparison), `make model` (protocol models, outside CI), `make test-depth`,
+`make eco-top` and `make eco-final` (the ECO and its GDS), `make eco-synth`,
+`make eco-equiv` and `make eco-equiv-probe`, `make eco-probes` (the bench
+probes of r17), `make eco-flat`, `make eco-scan-sim`, `make eco-xprop`,
 `make slice-final-image` (the routed slice's picture). Build output goes to
 `build/`.
 
-`make handoff` builds the package for integration into `build/handoff/` from
-the routed databases: each level's GDS, abstract, Liberty views of the three
+`make handoff` builds the package of release 1.2 for integration into
+`build/handoff/`, from the slice's routed database and the ECO's top: each level's GDS, abstract, Liberty views of the three
 corners, netlist, SPEF, standalone SDCs of both modes, pin order, budgets and
 scan chains, the top's feed points, and the flat timing reports, with a
-manifest of checksums, how each file was made and the commit
+manifest of checksums, how each file was made, the release and the commit
 ([doc/integration.rst](doc/integration.rst), section Hand-off package).
 `make handoff-probe` shows its checks stopping on bad inputs. `make signoff`
-rebuilds both levels in a fresh clone of the commit, beside the working tree,
-runs the project's own checks and `signoff run` at each level, with the
+rebuilds both levels of release 1.1 and the ECO in a fresh clone of the
+commit, beside the working tree, runs the project's own checks on the slice
+and the ECO's top and `signoff run` of `dsb_slice` and `dsb_top_eco`, with the
 release bars when `tb/pending` is empty, and ends non-zero unless every
 step passed. It runs outside CI and took 7,384 s (2 h 3 min) for release 1.0.
