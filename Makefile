@@ -223,8 +223,8 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/top/top.mk
+-include eco/eco.mk
 include tools/equiv.mk
 -include tools/sim.mk
 -include flow/flat/flat.mk
 include flow/handoff.mk
--include eco/eco.mk

@@ -8,8 +8,8 @@ ECO_START := $(TOP_DIR)/6_final.odb
 ECO_THRESHOLD := 3
 ECO_OLD_THRESHOLD := 2
 
-.PHONY: eco-tree eco-synth eco-top eco-final eco-equiv eco-images eco-flat eco-scan-sim eco-xprop \
-  eco-route-check eco-equiv-probe test-depth-eco eco-probes
+.PHONY: eco-tree eco-synth eco-top eco-final eco-images eco-flat eco-scan-sim eco-xprop \
+  eco-route-check test-depth-eco eco-probes
 
 # PATCHED TREE
 # The frozen release keeps rtl/ and tb/. The change is a patch, applied here to
@@ -95,13 +95,6 @@ $(ECO_TOP_DIR)/final.png: $(ECO_TOP_DIR)/6_final.def flow/top/picture.tcl
 
 eco-images: $(ECO_TOP_DIR)/final.png
 
-# EQUIVALENCE
-# The ECO's routed netlist against the patched RTL.
-eco-equiv: $(ECO_TOP_DIR)/6_final.odb $(ECO_TREE)/patched
-	$(call equiv_netlist,$<,$(EQUIV_DIR)/dsb_top_eco.v)
-	env EQUIV_LEVEL_DIR=$(EQUIV_DIR)/top_eco EQUIV_TOP=dsb_top EQUIV_DESIGN=designs/dsb_top_eco.json \
-	  EQUIV_BLACKBOXES=dsb_slice EQUIV_NETLIST=$(EQUIV_DIR)/dsb_top_eco.v $(EQUIV_RUN)
-
 # OWN CHECKS ON THE ECO'S TOP
 # The release's rules, pointed at the ECO's netlist and parasitics, each in
 # folders of its own.
@@ -115,17 +108,6 @@ eco-scan-sim: $(ECO_TOP_DIR)/6_final.v
 
 eco-xprop: $(ECO_TOP_DIR)/6_final.v
 	$(MAKE) xprop-top $(ECO_CHECK_VARS) XPROP_DIR=$(ECO_DIR)/xprop
-
-# The same proof against release 1.1's RTL must fail, since the flags'
-# function changed.
-eco-equiv-probe: $(ECO_TOP_DIR)/6_final.odb
-	@mkdir -p $(EQUIV_PROBE_DIR)
-	$(call equiv_netlist,$<,$(EQUIV_DIR)/dsb_top_eco.v)
-	env EQUIV_LEVEL_DIR=$(EQUIV_PROBE_DIR)/top_eco EQUIV_TOP=dsb_top EQUIV_DESIGN=designs/dsb_top.json \
-	  EQUIV_BLACKBOXES=dsb_slice EQUIV_NETLIST=$(EQUIV_DIR)/dsb_top_eco.v $(EQUIV_RUN) \
-	  > $(EQUIV_PROBE_DIR)/top_eco.log; test $$? -eq 1
-	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_PROBE_DIR)/top_eco/eqcheck.out
-	@tail -1 $(EQUIV_PROBE_DIR)/top_eco.log
 
 # OTHER DEPTHS
 # The bench's depth test on the patched copy, with the patched bench.
