@@ -9,7 +9,7 @@ ECO_THRESHOLD := 3
 ECO_OLD_THRESHOLD := 2
 
 .PHONY: eco-tree eco-synth eco-top eco-final eco-images eco-flat eco-scan-sim eco-xprop \
-  eco-route-check test-depth-eco eco-probes
+  eco-route-check test-depth-eco eco-probes eco-cones-probe
 
 # PATCHED TREE
 # The frozen release keeps rtl/ and tb/. The change is a patch, applied here to
@@ -120,3 +120,14 @@ test-depth-eco: $(ECO_TREE)/patched
 # a queue.
 eco-probes: $(ECO_TREE)/patched
 	bash tests/eco/probes.sh
+
+# The cone evaluation must stop on a cone that does not give the flag it is
+# told the cone gives: the start netlist against the threshold of three.
+eco-cones-probe: $(ECO_START) eco/cones.py
+	@mkdir -p $(ECO_DIR)/probe
+	python3 eco/cones.py --netlist $(TOP_DIR)/6_final.v --def $(TOP_DIR)/6_final.def --lib $(ECO_LIBS) --jobs 2 \
+	  --queues 2 --threshold 3 --old-threshold 3 --out $(ECO_DIR)/probe/changes.csv --cones $(ECO_DIR)/probe/cones.txt \
+	  > $(ECO_DIR)/probe/cones.log; test $$? -eq 1
+	grep -q 'FAIL cones: the cone of u_cmd_in.cmd_full\[0\]$$_SDFF_PP0_ does not give the flag at 3 places' \
+	  $(ECO_DIR)/probe/cones.log
+	@echo "PASS the cone evaluation stops on a cone that does not give the flag at 3 places"

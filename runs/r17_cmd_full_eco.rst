@@ -14,7 +14,7 @@ The change
 In the RTL the 32 comparators behind ``cmd_full`` in ``dsb_cmd_in.sv`` change
 from ``place_next <= 2`` to ``place_next <= 3`` (``eco/rtl.patch``). In
 gates, each flag register's D cone holds its own copy of the place adder and
-the comparator, 61 to 76 cells from 23 register outputs (the queue's seven
+the comparator, 61 to 85 cells (2,157 in all) from 23 register outputs (the queue's seven
 place bits, its credit return, the link buffer's two entries' queue and kind
 bits, the write pointer, the taken flag and the reset stage).
 
@@ -64,6 +64,17 @@ assignment, and the equivalence check below proves the whole netlist. In 31
 cones the pin's old net keeps another load. In queue 21 the moved pin was the
 only load of a full adder's sum output, whose carry still drives the cone, so
 that net (``_37517_``) was removed and the adder's ``SN`` pin is left open.
+
+The cones keep the same cells before and after. The changed cells of queues 0
+and 21, from ``build/eco/top/cones.txt`` (before) and the ECO's netlist
+(after):
+
+.. code-block:: text
+
+   before  _74291_ OA211x2_ASAP7_75t_R A1=net19136 A2=_39543_ B=_39544_ C=net19530 Y=_39545_
+   after   _74291_ OA211x2_ASAP7_75t_R A1=_39544_  A2=_39543_ B=_39544_ C=net19530 Y=_39545_
+   before  _74354_ OA211x2_ASAP7_75t_R A1=_37517_  A2=_39606_ B=_39607_ C=net19803 Y=_39608_
+   after   _74354_ OA211x2_ASAP7_75t_R A1=_39607_  A2=_39606_ B=_39607_ C=net19803 Y=_39608_
 
 ``eco/cmd_full.tcl`` reads release 1.1's ``build/top/6_final.odb``, finds each
 register, walks its D cone and checks the cell, the pin and both nets by query
@@ -179,6 +190,12 @@ Equivalence: ``make eco-equiv`` proves the ECO's routed netlist equal to the
 patched RTL (``Verdict: EQUIVALENT (exit 0)``, registers free, ``scan_en`` at
 0). ``make eco-equiv-probe`` runs the same proof against release 1.1's RTL and
 gets ``NOT-EQUIVALENT (exit 1)``, with the difference found at ``cmd_full[12]``.
+
+``make eco-cones-probe`` runs the cone evaluation on the start netlist with the
+flag said to rise at three places, and it stops as it must (``FAIL cones: the
+cone of u_cmd_in.cmd_full[0]$_SDFF_PP0_ does not give the flag at 3
+places``). On the ECO's netlist, told the old threshold, it stops the same way
+at two places.
 
 Own checks on the ECO's top: ``make eco-scan-sim`` (``PASS scan shift of
 dsb_top``) and ``make eco-xprop`` (``PASS four-state run of dsb_top``).

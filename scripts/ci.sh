@@ -70,6 +70,7 @@ layout_lane() {
   # ECO on the routed top
   step eco-layout make eco-final
   step eco-route-check make eco-route-check
+  step eco-cones-probe make eco-cones-probe
   step eco-routed-slack python3 scripts/check_slack.py build/eco/top/reports/eco_final_summary.rpt dsb_top_eco_slack
   step eco-equiv make eco-equiv
   wait "$slice_checks"
@@ -101,7 +102,7 @@ steps=(eco-tree slice-function top-function depth-6-and-14 eco-function eco-dept
   slice-layout slice-early slice-slack slice-routed-slack slice-route-check route-check-probe slice-slvt
   slice-equiv scan-sim-slice xprop-slice
   top-layout top-sources top-early top-slack top-routed-slack top-route-check top-slvt top-equiv
-  scan-sim-top xprop-top eco-layout eco-route-check eco-routed-slack eco-equiv floorplan-check floorplan-check-probe slvt-check-probe slack-check-probe
+  scan-sim-top xprop-top eco-layout eco-route-check eco-cones-probe eco-routed-slack eco-equiv floorplan-check floorplan-check-probe slvt-check-probe slack-check-probe
   scan-sim-probe xprop-probe flat-check flat-check-probe)
 passed=0
 failed=0
