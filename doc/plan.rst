@@ -13,9 +13,10 @@ places the hardened partition ``dsb_slice`` four times. Each slice holds eight
 queues. Port-level behaviour is specified in the Interface note, which this
 plan follows.
 
-Release 1.2 is the slice of release 1.1 and the top of release 1.1 after a
-metal-only ECO that moves ``cmd_full`` to three free places (section ECO after
-release 1.1, r17). Release 1.1, commit 6a14d6c, is signed off at both levels
+Release 1.2, commit 44f183c, is the slice of release 1.1 and the top of
+release 1.1 after a metal-only ECO that moves ``cmd_full`` to three free
+places (section ECO after release 1.1), and it is signed off at both levels
+(r17). Release 1.1, commit 6a14d6c, is signed off at both levels
 (r16); release 1.0, commit 7a9cc54, was (r13). Both levels are routed to GDS at full size,
 flat timing meets every path across both levels, and every slice port meets
 its budget in all four placements (r16). A figure

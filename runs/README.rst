@@ -171,8 +171,8 @@ router's, where a global route was run.
      - 7,933 (top), 12,968 (slice, sign-off)
    * - `r17 <r17_cmd_full_eco.rst>`_
      - dsb_top_eco
-     - 47c1e94 (record in the release commit)
-     - release 1.2: metal-only ECO of the cmd_full cones on release 1.1's routed top; whole sign-off at both levels
+     - 44f183c
+     - release 1.2: metal-only ECO of the cmd_full cones on release 1.1's routed top; whole sign-off at both levels and ``make signoff``
      - +29.5 (top), +24.9 (slice), sign-off
      - 0
      - +5.4 (top), +14.9 (slice), sign-off

@@ -218,6 +218,29 @@ Whole runs at ``-j 6`` for the slice, whose layout is release 1.1's, and
    PASS  gatesim      24 of 24 items passed
    PASS  mutants      2 of 2 items passed (30 of 30, 19 of 20 in control)
 
+Release run, ``make signoff`` (``scripts/full_signoff.sh``, sign-off at
+``-j 10``) on a clean checkout of 44f183c, with ``--release`` since
+``tb/pending`` is empty. It rebuilt release 1.1's slice and top from the
+frozen scripts, ran the ECO on that top, and compared every figure with the
+record (17 of 17 at each level):
+
+.. code-block:: text
+
+   == eco-layout            pass (119 s)
+   == eco-scan-sim          pass (16 s)
+   == eco-xprop             pass (8 s)
+   == eco-flat-check        pass (63 s)
+   == eco-equiv             pass (11 s)
+   SIGNOFF PASS dsb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dsb_top_eco: 32 passed; not applicable: antenna, faults
+   signoff: 14 passed, 0 failed, commit 44f183c31cf8f19a5f59ccf5989b52a967f89804, 4252 s
+
+``make ci`` on a fresh clone of 9d8cbc2 (the release with CI's install of
+``patch``), with ``HOME`` empty: 38 passed, 0 failed in 2,750 s. The function
+lane (both levels' function checks, then the bench at depths 6 and 14 for
+release 1.1 and for the patched copy) set the time. ``eco-cones-probe`` was
+added to CI after that run and ran on its own.
+
 .. list-table:: Sign-off's figures of the top, release 1.1 (``dsb_top``, r16) and release 1.2 (``dsb_top_eco``)
    :header-rows: 1
 

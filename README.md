@@ -12,23 +12,27 @@ reset, `rst_n`.
 
 ![Routed top level of release 1.2: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r17.png)
 
-**Status: release 1.2, sign-off runs passed at both levels; the release run
-from a clean checkout is in progress.** Release 1.2 moves `cmd_full` from two
-free places to three, so that a command processor that reads the flag two
-cycles late still finds a place for every descriptor (doc/interface.rst,
-Places and `cmd_full`). It is release 1.1's slice and release 1.1's routed top
-after a metal-only ECO ([r17](runs/r17_cmd_full_eco.rst)): 32 input pins moved
-within the flags' D cones, 64 nets routed again, no cell added, moved or
-removed. The RTL and bench changes are patches in `eco/`, which make applies
-to a copy of the tree, and the frozen release's RTL, scripts and bench are
-unchanged. Whole sign-off runs gave SIGNOFF PASS on `dsb_slice` (29 checks)
-and on `dsb_top_eco` (31 checks, the frozen table and the ECO's goals
-included), with the top's setup and hold slack and its power as in release
-1.1 ([r17](runs/r17_cmd_full_eco.rst)).
+**Status: release 1.2, signed off at both levels.** Release 1.2 is commit
+44f183c. It moves `cmd_full` from two free places to three, so that a command
+processor that reads the flag two cycles late still finds a place for every
+descriptor (doc/interface.rst, Places and `cmd_full`). It is release 1.1's
+slice and release 1.1's routed top after a metal-only ECO
+([r17](runs/r17_cmd_full_eco.rst)): 32 input pins moved within the flags' D
+cones, 64 nets routed again, no cell added, moved or removed. The RTL and
+bench changes are patches in `eco/`, which make applies to a copy of the tree,
+and the frozen release's RTL, scripts and bench are unchanged. One `make
+signoff` from a clean checkout of 44f183c rebuilt release 1.1's levels and the
+ECO to GDS, ran the own checks on the slice and the ECO's top (floorplan, scan
+shift, four-state simulation, flat timing, equivalence) and the whole `signoff
+run` with its release bars, and gave SIGNOFF PASS on `dsb_slice` (29 checks
+passed) and on `dsb_top_eco` (32 checks passed, the frozen table and the ECO's
+goals included), with every step passing, in 4,252 s
+([r17](runs/r17_cmd_full_eco.rst)). The top's setup and hold slack and its
+power are those of release 1.1. `tb/pending` is empty.
 
 | release | commit | what it is | how it is built |
 |---|---|---|---|
-| 1.2 | the commit that adds `dsb_top_eco` to `runs/signoff.csv` | `cmd_full` at three free places, ECO on 1.1's routed top | `make signoff` (or `make eco-final` after `make slice slice-final top-final`) |
+| 1.2 | 44f183c | `cmd_full` at three free places, ECO on 1.1's routed top | `make signoff` (or `make eco-final` after `make slice slice-final top-final`) |
 | 1.1 | 6a14d6c | clock gating of the memories, the empty entries and the command register | `make signoff` on its own checkout; its top is also rebuilt here as the ECO's start |
 | 1.0 | 7a9cc54 | first signed-off release | `make signoff` on its own checkout ([r13](runs/r13_release.rst)) |
 
@@ -151,7 +155,8 @@ failing on a bad input. For release 1.2 it also applies the patches of
 ECO on the routed top to GDS, and checks its router report, slack and
 equivalence with the patched RTL. The function checks and the depth test run beside
 the layout, and the slice's checks beside the top's layout, each lane at a
-pinned thread count. It ends with a count of passed and failed steps.
+pinned thread count. It ends with a count of passed and failed steps (38 of
+38 passed in 2,750 s on a fresh clone of 9d8cbc2 with an empty `HOME`, r17).
 
 Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
@@ -173,4 +178,5 @@ rebuilds both levels of release 1.1 and the ECO in a fresh clone of the
 commit, beside the working tree, runs the project's own checks on the slice
 and the ECO's top and `signoff run` of `dsb_slice` and `dsb_top_eco`, with the
 release bars when `tb/pending` is empty, and ends non-zero unless every
-step passed. It runs outside CI and took 7,384 s (2 h 3 min) for release 1.0.
+step passed. It runs outside CI and took 4,252 s for release 1.2 (9,162 s for release
+1.1, 7,384 s for release 1.0).
