@@ -275,6 +275,16 @@ synthesis of the patched RTL, sign-off's reference, has 61 cells more than
 release 1.1's. The layout is not made from it, and equivalence pairs its
 registers with the ECO's netlist.
 
+Hand-off
+--------
+
+``make handoff`` on b0226d1 (the release's layout, documents after it):
+``handoff: release 1.2, 53 files of commit b0226d1a9846 (clean) in
+build/handoff``. The top's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+SDCs, pins, budgets, scan order and feed points come from the ECO's top, the
+flat timing reports from ``build/eco/flat``, and the slice's files from
+release 1.1's slice. ``make handoff-probe`` passes.
+
 What was not run or is weak
 ---------------------------
 
