@@ -239,7 +239,8 @@ record (17 of 17 at each level):
 ``patch``), with ``HOME`` empty: 38 passed, 0 failed in 2,750 s. The function
 lane (both levels' function checks, then the bench at depths 6 and 14 for
 release 1.1 and for the patched copy) set the time. ``eco-cones-probe`` was
-added to CI after that run and ran on its own.
+added to CI after that run, and ``make ci`` on a fresh clone of fb75660 then
+passed 39 of 39 in 2,728 s.
 
 .. list-table:: Sign-off's figures of the top, release 1.1 (``dsb_top``, r16) and release 1.2 (``dsb_top_eco``)
    :header-rows: 1

@@ -155,8 +155,8 @@ failing on a bad input. For release 1.2 it also applies the patches of
 ECO on the routed top to GDS, and checks its router report, slack and
 equivalence with the patched RTL. The function checks and the depth test run beside
 the layout, and the slice's checks beside the top's layout, each lane at a
-pinned thread count. It ends with a count of passed and failed steps (38 of
-38 passed in 2,750 s on a fresh clone of 9d8cbc2 with an empty `HOME`, r17).
+pinned thread count. It ends with a count of passed and failed steps (39 of
+39 passed in 2,728 s on a fresh clone of fb75660 with an empty `HOME`, r17).
 
 Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
