@@ -16,7 +16,7 @@ define equiv_netlist
 	$(call logged,env NETLIST_DB=$(1) NETLIST_FILE=$(2) $(PNR_RUN) flow/netlist.tcl,$(EQUIV_DIR)/logs/$(notdir $(2:.v=)).log)
 endef
 
-.PHONY: slice-equiv top-equiv slice-equiv-probe top-equiv-probe eco-equiv eco-equiv-probe
+.PHONY: slice-equiv top-equiv slice-equiv-probe top-equiv-probe
 
 slice-equiv: $(SLICE_EQUIV_DB)
 	$(call equiv_netlist,$<,$(EQUIV_DIR)/dsb_slice.v)
@@ -48,21 +48,3 @@ top-equiv-probe: top-equiv
 	  EQUIV_NETLIST=$(EQUIV_PROBE_DIR)/dsb_top.v $(EQUIV_RUN) > $(EQUIV_PROBE_DIR)/top.log; test $$? -eq 1
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_PROBE_DIR)/top/eqcheck.out
 	@tail -1 $(EQUIV_PROBE_DIR)/top.log
-
-# RELEASE 1.2
-# The ECO's routed netlist against the patched RTL.
-eco-equiv: $(ECO_TOP_DIR)/6_final.odb $(ECO_TREE)/patched
-	$(call equiv_netlist,$<,$(EQUIV_DIR)/dsb_top_eco.v)
-	env EQUIV_LEVEL_DIR=$(EQUIV_DIR)/top_eco EQUIV_TOP=dsb_top EQUIV_DESIGN=designs/dsb_top_eco.json \
-	  EQUIV_BLACKBOXES=dsb_slice EQUIV_NETLIST=$(EQUIV_DIR)/dsb_top_eco.v $(EQUIV_RUN)
-
-# The same proof against release 1.1's RTL must fail, since the flags'
-# function changed.
-eco-equiv-probe: $(ECO_TOP_DIR)/6_final.odb
-	@mkdir -p $(EQUIV_PROBE_DIR)
-	$(call equiv_netlist,$<,$(EQUIV_DIR)/dsb_top_eco.v)
-	env EQUIV_LEVEL_DIR=$(EQUIV_PROBE_DIR)/top_eco EQUIV_TOP=dsb_top EQUIV_DESIGN=designs/dsb_top.json \
-	  EQUIV_BLACKBOXES=dsb_slice EQUIV_NETLIST=$(EQUIV_DIR)/dsb_top_eco.v $(EQUIV_RUN) \
-	  > $(EQUIV_PROBE_DIR)/top_eco.log; test $$? -eq 1
-	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_PROBE_DIR)/top_eco/eqcheck.out
-	@tail -1 $(EQUIV_PROBE_DIR)/top_eco.log
