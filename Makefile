@@ -223,7 +223,6 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/top/top.mk
--include eco/eco.mk
 include tools/equiv.mk
 -include tools/sim.mk
 -include flow/flat/flat.mk

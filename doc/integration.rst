@@ -17,11 +17,11 @@ figure names its run, and ``runs/`` holds the records.
 Hand-off package
 ----------------
 
-``make handoff`` builds the package of release 1.2 into ``build/handoff/``:
-the unchanged slice from ``build/slice``, and the top after the ECO of release
-1.2 from ``build/eco/top``, with flat timing of that top and the slices. The
-ECO rewires metal only, so the top's bumps and feed points still come from
-release 1.1's floorplan stage. ``manifest.csv`` gives each file's size,
+``make handoff`` builds the package into ``build/handoff/``: the slice from
+``build/slice`` and the top from ``build/top``, with flat timing of that top
+and the slices. Release 1.2's package was built at its commit (44f183c), from
+the unchanged slice and the top after the ECO of release 1.2, whose bumps and
+feed points came from release 1.1's floorplan stage. ``manifest.csv`` gives each file's size,
 SHA-256, source, how it was made, the release and the commit, with a note
 when the tree differed from that commit. The folder is replaced only when
 every file is in it.

@@ -1038,7 +1038,8 @@ Targets and status
      - 483.300 x 241.650 um, channels 11.988 um, south strip 8.064 um (r04)
 
 The bench figures come from sign-off's bench check of ``dsb_top_eco``, on the
-patched RTL and bench of release 1.2 (r17).
+patched RTL and bench of release 1.2 (r17); the head holds that RTL and bench
+in ``rtl/`` and ``tb/``.
 
 RTL freeze
 ----------
@@ -1110,6 +1111,16 @@ layout and sign-off stand:
   database and its own goals on cells added, removed and moved and on nets
   routed again.
 
-Release 1.2 is the unchanged slice and the ECO's top. ``make signoff``
-rebuilds release 1.1's levels and the ECO from a clean checkout and signs off
-``dsb_slice`` and ``dsb_top_eco``.
+Release 1.2 is the unchanged slice and the ECO's top. ``make signoff`` at its
+commit (44f183c) rebuilds release 1.1's levels and the ECO from a clean
+checkout and signs off ``dsb_slice`` and ``dsb_top_eco``.
+
+After release 1.2 the head holds the change itself: the two patches are
+folded into ``rtl/`` and ``tb/``, whose bench is now the specification's
+locked bench, and the ECO's folder ``eco/``, its configuration, design file,
+record rows, CI steps and hand-off sources are removed, since the patches no
+longer apply and the ECO's probes expect the flag at two places. ``make
+signoff`` on the head synthesizes and lays out both levels from the head's RTL
+and signs off ``dsb_slice`` and ``dsb_top``. Releases 1.0 to 1.2 stand on
+their release runs (r13, r16, r17); a rebuild from their commits, whose
+``tb/`` is release 1.1's bench, is checked with every group but ``lock``.

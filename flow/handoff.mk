@@ -1,14 +1,11 @@
-RELEASE := 1.2
+RELEASE := 1.3
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 2
 
 # TOP OF THE RELEASE
-# The package carries the ECO of eco/cmd_full.tcl on release 1.1's routed top.
-# The ECO rewires metal only, so the floorplan files of $(TOP_DIR) still
-# describe it. Never point TOP_DIR at the ECO's folder, because the top's
-# stage rules are keyed to it and would lay out a top there.
-HANDOFF_TOP_DIR := build/eco/top
-HANDOFF_FLAT_DIR := build/eco/flat
+# The package carries the head's routed top and its flat timing.
+HANDOFF_TOP_DIR := $(TOP_DIR)
+HANDOFF_FLAT_DIR := $(FLAT_DIR)
 TOP_ABSTRACT := $(HANDOFF_TOP_DIR)/dsb_top.lef
 TOP_LIBERTY := $(foreach corner,ss tt ff,$(HANDOFF_TOP_DIR)/dsb_top_$(corner).lib)
 TOP_PIN_LIST := $(HANDOFF_TOP_DIR)/dsb_top_pins.csv
@@ -90,8 +87,8 @@ $(HANDOFF_WORK)/dsb_slice_pins.csv: $(SLICE_DIR)/6_final.def $(HANDOFF_TOP_DIR)/
 	@mkdir -p $(@D)
 	python3 scripts/pin_list.py $< $@ --placed-in $(HANDOFF_TOP_DIR)/6_final.def --instances $(HANDOFF_SLICES)
 
-# The bumps and the grid's feed points come from the floorplan stage of
-# $(TOP_DIR), and the straps they must land on from the ECO's DEF.
+# The bumps and the grid's feed points come from the floorplan stage, and the
+# straps they must land on from the routed DEF.
 $(HANDOFF_WORK)/dsb_top_feed_points.csv: $(TOP_DIR)/2_floorplan.odb $(HANDOFF_TOP_DIR)/6_final.def scripts/feed_points.py
 	@mkdir -p $(@D)
 	python3 scripts/feed_points.py $(TOP_DIR)/power_sources.toml $(TOP_DIR)/bumps.csv $(HANDOFF_TOP_DIR)/6_final.def $@
@@ -115,9 +112,8 @@ $(HANDOFF_WORK)/dsb_top_scan.csv: $(HANDOFF_TOP_DIR)/6_final.v $(SLICE_DIR)/6_fi
 	  --models $(HANDOFF_SCAN_MODELS) --out $@
 
 # FLAT TIMING
-# The ECO's top with the slices, in a folder of its own. The sessions and
-# their check are the flat timing rules, run again with the ECO's netlist and
-# extraction. The check is written last, so it stands for every report of
+# The routed top with the slices. The sessions and their check are the flat
+# timing rules. The check is written last, so it stands for every report of
 # the folder.
 HANDOFF_FLAT_VARS := TOP_FINAL_NETLIST=$(HANDOFF_TOP_DIR)/6_final.v TOP_FINAL_SPEF=$(HANDOFF_TOP_DIR)/6_final.spef \
   FLAT_DIR=$(HANDOFF_FLAT_DIR)

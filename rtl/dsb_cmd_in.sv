@@ -166,7 +166,7 @@ module dsb_cmd_in
         cmd_full[q] <= 1'b0;
       end else begin
         place_q <= place_next;
-        cmd_full[q] <= (place_next <= PLACE_BITS'(2));
+        cmd_full[q] <= (place_next <= PLACE_BITS'(3));
       end
     end
   end

@@ -29,18 +29,3 @@ dsb_top,setup_slack_ns,0.029529
 dsb_top,synth_cells,37952
 dsb_top,timed_endpoints,21120
 dsb_top,wire_length_um,872735
-dsb_top_eco,bench_commands_per_kcycle,1000
-dsb_top_eco,bench_token_to_issue_cycles,7
-dsb_top_eco,bench_tokens_per_kcycle,2000
-dsb_top_eco,cell_area_um2,7933.27
-dsb_top_eco,core_area_um2,115746
-dsb_top_eco,die_area_um2,116789
-dsb_top_eco,excepted_endpoints,0
-dsb_top_eco,exceptions,2
-dsb_top_eco,hold_slack_ns,0.005383
-dsb_top_eco,period_ns,0.909
-dsb_top_eco,power_mw,160.779
-dsb_top_eco,setup_slack_ns,0.029529
-dsb_top_eco,synth_cells,38013
-dsb_top_eco,timed_endpoints,21120
-dsb_top_eco,wire_length_um,872714

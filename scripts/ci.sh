@@ -32,9 +32,6 @@ function_lane() {
   step top-function signoff run signoff/dsb_top.toml -j "$FUNCTION_THREADS" \
     --only "${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/dsb_top.function
   step depth-6-and-14 make test-depth
-  step eco-function signoff run signoff/dsb_top_eco.toml -j "$FUNCTION_THREADS" \
-    --only lock,design,bench --out build/signoff/dsb_top_eco.function
-  step eco-depth-6-and-14 make test-depth-eco
 }
 
 # SLICE CHECKS
@@ -66,13 +63,6 @@ layout_lane() {
   step top-equiv make top-equiv
   step scan-sim-top make scan-sim-top
   step xprop-top make xprop-top
-
-  # ECO on the routed top
-  step eco-layout make eco-final
-  step eco-route-check make eco-route-check
-  step eco-cones-probe make eco-cones-probe
-  step eco-routed-slack python3 scripts/check_slack.py build/eco/top/reports/eco_final_summary.rpt dsb_top_eco_slack
-  step eco-equiv make eco-equiv
   wait "$slice_checks"
 
   # Checks of both levels, and the probes
@@ -88,9 +78,6 @@ layout_lane() {
   step flat-check-probe make flat-check-probe
 }
 
-# The patched tree is made once, before the lanes that read it start.
-step eco-tree make eco-tree
-
 function_lane > "$LOGS/function_lane.out" 2>&1 &
 function_pid=$!
 layout_lane
@@ -98,11 +85,11 @@ wait "$function_pid"
 cat "$LOGS/function_lane.out"
 
 # SUMMARY
-steps=(eco-tree slice-function top-function depth-6-and-14 eco-function eco-depth-6-and-14
+steps=(slice-function top-function depth-6-and-14
   slice-layout slice-early slice-slack slice-routed-slack slice-route-check route-check-probe slice-slvt
   slice-equiv scan-sim-slice xprop-slice
   top-layout top-sources top-early top-slack top-routed-slack top-route-check top-slvt top-equiv
-  scan-sim-top xprop-top eco-layout eco-route-check eco-cones-probe eco-routed-slack eco-equiv floorplan-check floorplan-check-probe slvt-check-probe slack-check-probe
+  scan-sim-top xprop-top floorplan-check floorplan-check-probe slvt-check-probe slack-check-probe
   scan-sim-probe xprop-probe flat-check flat-check-probe)
 passed=0
 failed=0

@@ -52,20 +52,18 @@ step checkout git clone --quiet --no-checkout . "$TREE"
 step checkout-commit git -C "$TREE" checkout --quiet --detach "$commit"
 
 # LAYOUT OF BOTH LEVELS TO GDS
-# Release 1.1's top is rebuilt from its frozen scripts as the ECO's start.
 step slice-layout in_tree "$MAKE_RUN" slice slice-final
 step top-layout in_tree "$MAKE_RUN" top-final build/top/dsb_top.sources.toml
-step eco-layout in_tree "$MAKE_RUN" eco-tree eco-final eco-synth
 
 # OWN CHECKS
-# The top's checks run on the ECO's top, which is release 1.2's.
 step floorplan-check in_tree "$MAKE_RUN" floorplan-check
 step scan-sim-slice in_tree "$MAKE_RUN" scan-sim-slice
-step eco-scan-sim in_tree "$MAKE_RUN" eco-scan-sim
+step scan-sim-top in_tree "$MAKE_RUN" scan-sim-top
 step xprop-slice in_tree "$MAKE_RUN" xprop-slice
-step eco-xprop in_tree "$MAKE_RUN" eco-xprop
-step eco-flat-check in_tree "$MAKE_RUN" eco-flat
-step eco-equiv in_tree "$MAKE_RUN" eco-equiv
+step xprop-top in_tree "$MAKE_RUN" xprop-top
+step flat-check in_tree "$MAKE_RUN" flat-timing flat-check
+step slice-equiv in_tree "$MAKE_RUN" slice-equiv
+step top-equiv in_tree "$MAKE_RUN" top-equiv
 
 # SIGN-OFF
 # The slice runs first, because the top's check of its levels reads the
@@ -79,7 +77,7 @@ if ! grep -qvE '^[[:space:]]*(#|$)' "$TREE/tb/pending"; then
 fi
 echo "sign-off options: ${bars[*]}"
 step signoff-slice in_tree "$SIGNOFF" run signoff/dsb_slice.toml -j "$THREADS" "${bars[@]}" --out build/signoff/dsb_slice
-step signoff-top-eco in_tree "$SIGNOFF" run signoff/dsb_top_eco.toml -j "$THREADS" "${bars[@]}" --out build/signoff/dsb_top_eco
+step signoff-top in_tree "$SIGNOFF" run signoff/dsb_top.toml -j "$THREADS" "${bars[@]}" --out build/signoff/dsb_top
 
 echo "signoff: ${passed} passed, ${failed} failed, commit $commit, ${SECONDS} s"
 if [ "$failed" -ne 0 ]; then

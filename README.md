@@ -12,29 +12,30 @@ reset, `rst_n`.
 
 ![Routed top level of release 1.2: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r17.png)
 
-**Status: release 1.2, signed off at both levels.** Release 1.2 is commit
-44f183c. It moves `cmd_full` from two free places to three, so that a command
-processor that reads the flag two cycles late still finds a place for every
-descriptor (doc/interface.rst, Places and `cmd_full`). It is release 1.1's
-slice and release 1.1's routed top after a metal-only ECO
-([r17](runs/r17_cmd_full_eco.rst)): 32 input pins moved within the flags' D
-cones, 64 nets routed again, no cell added, moved or removed. The RTL and
-bench changes are patches in `eco/`, which make applies to a copy of the tree,
-and the frozen release's RTL, scripts and bench are unchanged. One `make
-signoff` from a clean checkout of 44f183c rebuilt release 1.1's levels and the
-ECO to GDS, ran the own checks on the slice and the ECO's top (floorplan, scan
-shift, four-state simulation, flat timing, equivalence) and the whole `signoff
-run` with its release bars, and gave SIGNOFF PASS on `dsb_slice` (29 checks
-passed) and on `dsb_top_eco` (32 checks passed, the frozen table and the ECO's
-goals included), with every step passing, in 4,252 s
-([r17](runs/r17_cmd_full_eco.rst)). The top's setup and hold slack and its
-power are those of release 1.1. `tb/pending` is empty.
+**Status: release 1.2 is signed off at both levels; the head works towards
+release 1.3, the 1.2 GHz grade, which is not signed off yet.** Release 1.2 is
+commit 44f183c. It moves `cmd_full` from two free places to three, so that a
+command processor that reads the flag two cycles late still finds a place for
+every descriptor (doc/interface.rst, Places and `cmd_full`). It was release
+1.1's slice and release 1.1's routed top after a metal-only ECO
+([r17](runs/r17_cmd_full_eco.rst)), with the RTL and bench changes kept as
+patches. The head holds that change in `rtl/` and `tb/` themselves, and the
+ECO's scripts, configuration and record rows are gone from it: `make signoff`
+and `make handoff` build both levels from the head's RTL and sign off
+`dsb_slice` and `dsb_top`. `tb/pending` is empty.
 
-| release | commit | what it is | how it is built |
+| release | commit | what it is | how it stands |
 |---|---|---|---|
-| 1.2 | 44f183c | `cmd_full` at three free places, ECO on 1.1's routed top | `make signoff` (or `make eco-final` after `make slice slice-final top-final`) |
-| 1.1 | 6a14d6c | clock gating of the memories, the empty entries and the command register | `make signoff` on its own checkout; its top is also rebuilt here as the ECO's start |
-| 1.0 | 7a9cc54 | first signed-off release | `make signoff` on its own checkout ([r13](runs/r13_release.rst)) |
+| 1.2 | 44f183c | `cmd_full` at three free places, ECO on 1.1's routed top | signed off by its release run ([r17](runs/r17_cmd_full_eco.rst)) |
+| 1.1 | 6a14d6c | clock gating of the memories, the empty entries and the command register | signed off by its release run ([r16](runs/r16_release.rst)) |
+| 1.0 | 7a9cc54 | first signed-off release | signed off by its release run ([r13](runs/r13_release.rst)) |
+
+Each old release stands on its recorded release run. A rebuild from its own
+commit (`make signoff` on a checkout of it) reproduces its layouts and
+hand-off, but the commits of releases 1.0 to 1.2 carry release 1.1's bench in
+`tb/`, while the specification's locked bench is now release 1.2's. Against
+today's lock their `lock` check therefore fails, and such a rebuild is checked
+with every group of `signoff run` but `lock`.
 
 Release 1.1 was signed off at both levels by `make signoff` on a clean
 checkout of 6a14d6c in 9,162 s ([r16](runs/r16_release.rst)). Sign-off's drc
@@ -45,6 +46,8 @@ The figures come from the run named beside each.
 |---|---|---|---|
 | `dsb_top` `power_mw`, four slices included | 366.9 mW ([r13](runs/r13_release.rst)) | 160.78 mW ([r16](runs/r16_release.rst)) | 160.78 mW ([r17](runs/r17_cmd_full_eco.rst)) |
 | `dsb_slice` `power_mw` | 54.1 mW ([r13](runs/r13_release.rst)) | 22.44 mW ([r16](runs/r16_release.rst)) | 22.44 mW, the same slice ([r17](runs/r17_cmd_full_eco.rst)) |
+
+The targets below hold release 1.2's figures at 909 ps, from its runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -83,9 +86,10 @@ run alone; only the reset and credits runs fill a queue to its last place;
 the protocol models run far below the real 45 places; and the ECO leaves the
 gates of the old comparator term in place where they still feed the cone.
 
-The hand-off package of release 1.2 (`make handoff`,
+The hand-off package of release 1.2 (`make handoff` at 44f183c,
 [doc/integration.rst](doc/integration.rst)) holds the unchanged slice and the
-ECO's top, for each level the GDS, LEF abstract, Liberty at SS, TT and FF,
+ECO's top; the head's `make handoff` builds the same files from the head's
+routed levels: for each level the GDS, LEF abstract, Liberty at SS, TT and FF,
 netlist, SPEF, standalone SDCs of `func` and `shift`, pin order and scan
 order, with the slice's budgets and pin places in all four placements, the
 top's feed points, and the flat timing reports, under a manifest of checksums,
@@ -117,13 +121,12 @@ slice, supplies up to M9 at the top.
 | `macros/` | our behavioural model of the `fakeregfile_128x64` macro |
 | `tb/` | self-checking top-level testbench and its transaction-level reference model |
 | `tests/` | the bench at window depths 6 and 14; the floorplan check's bad input |
-| `eco/` | release 1.2's ECO: the RTL and bench patches, the cone evaluation and the ECO script on the routed top |
 | `formal/` | Murphi models of the token, flag-store and lookup protocol (`make model`, results in `doc/models.rst`) |
 | `constraints/` | SDC of both levels, with the mode taken from `SIGNOFF_MODE` |
 | `flow/` | floorplan, power grid, scan, placement and view scripts of both levels |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | CI driver and the project's own checks |
-| `signoff/`, `designs/` | sign-off configurations (`dsb_top_eco` for release 1.2), the specification's locked limits, open items |
+| `signoff/`, `designs/` | sign-off configurations, the specification's locked limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes, model results |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -149,11 +152,7 @@ detailed routing and GDS, `signoff run --early` on each placed DEF, the
 floorplan, slack, router, SLVT and equivalence checks, scan shift and
 four-state simulation of the final netlists,
 flat timing across both levels, and the probes that show each own check
-failing on a bad input. For release 1.2 it also applies the patches of
-`eco/` to a copy of the tree, runs `signoff run --only lock,design,bench` of
-`signoff/dsb_top_eco.toml` and the patched bench at depths 6 and 14, runs the
-ECO on the routed top to GDS, and checks its router report, slack and
-equivalence with the patched RTL. The function checks and the depth test run beside
+failing on a bad input. The function checks and the depth test run beside
 the layout, and the slice's checks beside the top's layout, each lane at a
 pinned thread count. It ends with a count of passed and failed steps (39 of
 39 passed in 2,728 s on a fresh clone of fb75660 with an empty `HOME`, r17).
@@ -161,22 +160,19 @@ pinned thread count. It ends with a count of passed and failed steps (39 of
 Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
 comparison), `make model` (protocol models, outside CI), `make test-depth`,
-`make eco-top` and `make eco-final` (the ECO and its GDS), `make eco-synth`,
-`make eco-equiv` and `make eco-equiv-probe`, `make eco-probes` (the bench
-probes of r17), `make eco-flat`, `make eco-scan-sim`, `make eco-xprop`,
 `make slice-final-image` (the routed slice's picture). Build output goes to
 `build/`.
 
-`make handoff` builds the package of release 1.2 for integration into
-`build/handoff/`, from the slice's routed database and the ECO's top: each level's GDS, abstract, Liberty views of the three
+`make handoff` builds the package for integration into `build/handoff/`,
+from both levels' routed databases: each level's GDS, abstract, Liberty views of the three
 corners, netlist, SPEF, standalone SDCs of both modes, pin order, budgets and
 scan chains, the top's feed points, and the flat timing reports, with a
 manifest of checksums, how each file was made, the release and the commit
 ([doc/integration.rst](doc/integration.rst), section Hand-off package).
 `make handoff-probe` shows its checks stopping on bad inputs. `make signoff`
-rebuilds both levels of release 1.1 and the ECO in a fresh clone of the
-commit, beside the working tree, runs the project's own checks on the slice
-and the ECO's top and `signoff run` of `dsb_slice` and `dsb_top_eco`, with the
-release bars when `tb/pending` is empty, and ends non-zero unless every
+rebuilds both levels in a fresh clone of the commit, beside the working tree,
+runs the project's own checks on both levels (floorplan, scan shift,
+four-state simulation, flat timing, equivalence) and `signoff run` of
+`dsb_slice` and `dsb_top`, with the release bars when `tb/pending` is empty, and ends non-zero unless every
 step passed. It runs outside CI and took 4,252 s for release 1.2 (9,162 s for release
 1.1, 7,384 s for release 1.0).
