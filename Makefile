@@ -14,7 +14,7 @@ KIT_FILES := flow/kit.tcl flow/common.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE help slice slice-synth slice-floorplan slice-place slice-views slice-images slice-final-image slice-early \
-  slice-cts slice-route slice-final top-synth top-early clean-slice ci model test-depth slice-route-check route-check-probe
+  slice-cts slice-route slice-final top-synth top-early clean-slice ci model test-depth slice-route-check route-check-probe retime
 
 help:
 	@echo "slice-synth slice-floorplan slice-place slice-views slice-images slice-early slice"
@@ -217,6 +217,19 @@ route-check-probe: $(SLICE_DIR)/6_final.odb
 	@if python3 scripts/check_route.py build/probe/route_checks.rpt probe --pending /dev/null; then \
 	  echo "FAIL the route check passed a design with a cut net and a violation"; exit 1; \
 	else echo "PASS the route check fails on a cut net and a violation"; fi
+
+# RETIMING AT ANOTHER PERIOD
+# Times routed layouts at RETIME_PERIOD (ps) without laying them out again,
+# flat and the slice alone, and sorts the failing endpoints by group. The
+# layouts are read as they stand: no stage is a prerequisite.
+RETIME_PERIOD := 833
+RETIME_DIR := build/retime
+RETIME_TOP = $(TOP_DIR)
+RETIME_SLICE = $(SLICE_DIR)
+
+retime:
+	env PNR_RUN="$(PNR_RUN)" bash scripts/retime.sh $(RETIME_PERIOD) $(RETIME_DIR) $(RETIME_TOP)/6_final.v \
+	  $(RETIME_TOP)/6_final.spef $(RETIME_SLICE)/6_final.v $(RETIME_SLICE)/6_final.spef
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -179,6 +179,16 @@ router's, where a global route was run.
      - n/a
      - 0
      - 7,933 (top), 12,968 (slice, sign-off)
+   * - `r18 <r18_baseline_833.rst>`_
+     - both, flat
+     - 44f183c layouts
+     - release 1.2's routed layouts timed at 833 ps, flat and the slice alone
+     - -50.9 (flat), -52.7 (slice alone, old budgets)
+     - n/a (2,571 endpoints fail flat)
+     - +6.2 (flat, FF)
+     - n/a
+     - n/a
+     - as r17
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later
