@@ -14,7 +14,7 @@ KIT_FILES := flow/kit.tcl flow/common.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE help slice slice-synth slice-floorplan slice-place slice-views slice-images slice-final-image slice-early \
-  slice-cts slice-route slice-final top-synth top-early clean-slice ci model test-depth slice-route-check route-check-probe retime
+  slice-cts slice-route slice-final top-synth top-early clean-slice ci model test-depth slice-route-check route-check-probe retime frozen-start
 
 help:
 	@echo "slice-synth slice-floorplan slice-place slice-views slice-images slice-early slice"
@@ -230,6 +230,15 @@ RETIME_SLICE = $(SLICE_DIR)
 retime:
 	env PNR_RUN="$(PNR_RUN)" bash scripts/retime.sh $(RETIME_PERIOD) $(RETIME_DIR) $(RETIME_TOP)/6_final.v \
 	  $(RETIME_TOP)/6_final.spef $(RETIME_SLICE)/6_final.v $(RETIME_SLICE)/6_final.spef
+
+# START OF THE FROZEN CHECK
+# Written once from release 1.2's routed top, built at its commit (44f183c):
+#   make frozen-start FROZEN_SOURCE=CHECKOUT/build/eco/top/6_final.def
+FROZEN_START := signoff/start/dsb_top_release_1.2.def
+
+frozen-start:
+	test -n "$(FROZEN_SOURCE)"
+	python3 flow/top/cut_start.py $(FROZEN_SOURCE) $(FROZEN_START) --release 1.2 --commit 44f183c
 
 # CONTINUOUS INTEGRATION
 ci:
