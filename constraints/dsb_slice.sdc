@@ -7,7 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$sdc_mode eq "shift"} {
   create_clock -name clk -period 5000 [get_ports clk]
 } else {
-  create_clock -name clk -period 909 [get_ports clk]
+  create_clock -name clk -period 833 [get_ports clk]
 }
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -79,13 +79,13 @@ if {$sdc_mode eq "shift"} {
 } else {
   # Broadcast lanes, from the top's broadcast register in the centre column
   set lane_inputs [get_ports {lane_valid[*] lane_token[*]}]
-  set_input_delay {*}$outside -max 600 $lane_inputs
+  set_input_delay {*}$outside -max 500 $lane_inputs
   set_input_delay {*}$outside -min 0 $lane_inputs
 
   # Command steering and credits
-  set_input_delay {*}$outside -max 600 [get_ports {cmd_valid cmd_data[*]}]
+  set_input_delay {*}$outside -max 530 [get_ports {cmd_valid cmd_data[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_data[*]}]
-  set_output_delay {*}$outside -max 450 [get_ports {crd_return[*]}]
+  set_output_delay {*}$outside -max 400 [get_ports {crd_return[*]}]
   set_output_delay {*}$outside -min -30 [get_ports {crd_return[*]}]
 
   # Lookup requests
@@ -93,9 +93,9 @@ if {$sdc_mode eq "shift"} {
   # past the slices' mean clock arrival, so the requests are held 50 ps past
   # it here, and the credits 30 ps.
   set request_outputs [get_ports {look_req_valid[*] look_req_tile[*] look_req_used[*]}]
-  set_output_delay {*}$outside -max 500 $request_outputs
+  set_output_delay {*}$outside -max 460 $request_outputs
   set_output_delay {*}$outside -min -50 $request_outputs
-  set_input_delay {*}$outside -max 450 [get_ports {look_req_ready[*]}]
+  set_input_delay {*}$outside -max 400 [get_ports {look_req_ready[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {look_req_ready[*]}]
 
   # Lookup responses leave the flag bank's output register and cross the top's
@@ -104,14 +104,14 @@ if {$sdc_mode eq "shift"} {
   # 40 ps of that is given to the slice as hold, and the response registers
   # need no hold buffers.
   set response_inputs [get_ports {look_rsp_valid[*] look_rsp_flags[*]}]
-  set_input_delay {*}$outside -max 680 $response_inputs
+  set_input_delay {*}$outside -max 630 $response_inputs
   set_input_delay {*}$outside -min 40 $response_inputs
 
   # Issue ports run from the slice register to the die pins, which carry 450 ps
   # of their own, through about 100 ps of top wiring and the top's hold
   # buffers.
   set issue_outputs [get_ports {iss_valid[*] iss_data[*]}]
-  set_output_delay {*}$outside -max 580 $issue_outputs
+  set_output_delay {*}$outside -max 575 $issue_outputs
   set_output_delay {*}$outside -min 0 $issue_outputs
 
   # Reset and slice number
@@ -119,14 +119,14 @@ if {$sdc_mode eq "shift"} {
   # arrives at least 117 ps after the clock at the fast corner, and 50 ps of
   # that is given to the slice as hold.
   set other_inputs [get_ports {rst_n slice_id[*]}]
-  set_input_delay {*}$outside -max 500 $other_inputs
+  set_input_delay {*}$outside -max 420 $other_inputs
   set_input_delay {*}$outside -min 0 [get_ports {slice_id[*]}]
   set_input_delay {*}$outside -min 50 [get_ports rst_n]
 
   # Test ports pass through the top to the die pins, with 360 ps there and
   # up to 210 ps of wire.
-  set_input_delay {*}$outside -max 600 $test_inputs
+  set_input_delay {*}$outside -max 575 $test_inputs
   set_input_delay {*}$outside -min 0 $test_inputs
-  set_output_delay {*}$outside -max 600 $test_outputs
+  set_output_delay {*}$outside -max 575 $test_outputs
   set_output_delay {*}$outside -min 0 $test_outputs
 }

@@ -7,7 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$sdc_mode eq "shift"} {
   create_clock -name clk -period 5000 [get_ports clk]
 } else {
-  create_clock -name clk -period 909 [get_ports clk]
+  create_clock -name clk -period 833 [get_ports clk]
 }
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

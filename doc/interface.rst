@@ -24,7 +24,8 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - clock, 909 ps in ``func``, 5 ns in ``shift``
+     - clock, 909 ps in ``func`` for the 1.1 GHz grade and 833 ps for the
+       1.2 GHz grade, 5 ns in ``shift``
    * - ``rst_n``
      - in
      - 1

@@ -15,34 +15,41 @@ sdc = ["constraints/dsb_slice.sdc"]
 name = "shift"
 sdc = ["constraints/dsb_slice.sdc"]
 
+# FUNCTIONAL PERIOD
+# Release 1.3 is the 1.2 GHz grade: the locked limits allow up to 909 ps, and
+# this goal holds the functional clock at 833 ps.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 # PARTITION BUDGETS
-# Outside shares of the slice ports, derived in doc/plan.rst from the top's
-# floorplan. Each holds in all four placements.
+# Outside shares of the slice ports at 833 ps, derived in doc/plan.rst from
+# flat timing of the routed levels. Each holds in all four placements.
 [[timing.port]]
 name = "look_rsp_*"
 modes = ["func"]
-input_ns = [0.04, 0.68]
+input_ns = [0.04, 0.63]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "lane_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.53]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "crd_return*"
 modes = ["func"]
-output_ns = [-0.03, 0.45]
+output_ns = [-0.03, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -56,22 +63,22 @@ load_ff = 4.0
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.05, 0.5]
+input_ns = [0.05, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "slice_id*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "look_req_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [-0.05, 0.5]
+input_ns = [0.0, 0.4]
+output_ns = [-0.05, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -107,15 +114,15 @@ load_ff = 4.0
 [[timing.port]]
 name = "iss_*"
 modes = ["func"]
-output_ns = [0.0, 0.58]
+output_ns = [0.0, 0.575]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30.0
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

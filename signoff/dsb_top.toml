@@ -6,6 +6,22 @@ synth = "build/synth/dsb_top/dsb_top.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
 
+# INTERFACE OF RELEASE 1.2
+# The 1.2 GHz grade is a new layout of the same block, and a chip must take
+# either grade unchanged, so the ports, their pin shapes and places, the pin
+# order and the outline stay release 1.2's. The start is release 1.2's routed
+# top cut down to its die, rows and pins by flow/top/cut_start.py.
+[frozen]
+start = "signoff/start/dsb_top_release_1.2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# FUNCTIONAL PERIOD
+# Release 1.3 is the 1.2 GHz grade: the locked limits allow up to 909 ps, and
+# this goal holds the functional clock at 833 ps.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 # MODES
 [[mode]]
 name = "func"

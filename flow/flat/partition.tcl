@@ -3,15 +3,16 @@
 # SDC sets them. The first entry that matches a port and its direction binds.
 set port_shares {
   func {
-    {look_rsp_* input 680 40}
-    {lane_* input 600 0}
-    {cmd_* input 600 0}
-    {look_req_* output 500 -50}
-    {crd_return* output 450 -30}
-    {rst_n input 500 50}
-    {slice_id* input 500 0}
-    {iss_* output 580 0}
-    {scan_* any 600 0}
+    {look_rsp_* input 630 40}
+    {lane_* input 500 0}
+    {cmd_* input 530 0}
+    {look_req_* output 460 -50}
+    {look_req_* input 400 0}
+    {crd_return* output 400 -30}
+    {rst_n input 420 50}
+    {slice_id* input 420 0}
+    {iss_* output 575 0}
+    {scan_* any 575 0}
     {* any 450 0}
   }
   shift {
