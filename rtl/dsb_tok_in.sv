@@ -56,11 +56,13 @@ module dsb_tok_in
   // ENTRIES
   assign entry_in = {flag_bank(tok_token[TILE_BITS-1:0]), tok_token};
 
-  // The spare register takes every transfer. It is read only when it holds
-  // a token that could not go straight to the head.
+  // The spare register is clocked in every cycle in which the port is ready,
+  // so that its gate's enable comes from a flop and not from tok_valid and
+  // rst_n at the die pins. It is read only when it holds a token that could
+  // not go straight to the head, and it never does while the port is ready.
   dsb_clock_gate u_spare_clock_gate (
     .clk         (clk),
-    .enable      (push),
+    .enable      (tok_ready),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
@@ -69,11 +71,12 @@ module dsb_tok_in
     spare_q <= entry_in;
   end
 
-  // The gate opens whenever a token is there to load, and head_load, which
-  // comes late in the cycle, selects between loading and holding.
+  // The gate opens whenever a token may be there to load, and head_load,
+  // which comes late in the cycle, selects between loading and holding. An
+  // entry loaded without a transfer is never read, since head_valid falls.
   dsb_clock_gate u_head_clock_gate (
     .clk         (clk),
-    .enable      (spare_valid_q | push),
+    .enable      (spare_valid_q | tok_ready),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
