@@ -23,8 +23,30 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "ECO extracted setup %.1f ps, hold %.1f ps" $setup $hold]
 
+# UNBUFFERED INPUTS
+# Earlier hold repair can put a buffer on an input port's own net beside the
+# port buffer, and setup repair can then move loads off it, so that the port
+# meets logic directly. Such a net gets a buffer of its own again, and every
+# input port's net is kept as it is through this stage's repair.
+set block [ord::get_db_block]
+set unbuffered {}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
+      || [llength [$net getITerms]] == 0 || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend unbuffered [$net getName]
+  }
+  lappend port_nets [$net getName]
+}
+puts "ECO [llength $unbuffered] input ports meet logic without a buffer: [join $unbuffered]"
+
 # Where the routed layout meets both checks, the stage passes it on as it is.
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && [llength $unbuffered] == 0} {
   puts "ECO nothing to repair"
   file copy -force $results_dir/5_route.odb $results_dir/5_eco.odb
   file copy -force $results_dir/5_route.def $results_dir/5_eco.def
@@ -43,6 +65,13 @@ if {$setup >= 0 && $hold >= 0} {
 # touched nets are routed again on incremental global routes.
 remove_fillers
 global_route -start_incremental
+foreach name $unbuffered {
+  set label [regsub -all {[][]} $name _]
+  insert_buffer -buffer_cell $port_buffer -net $name -buffer_name ${label}port -net_name ${label}port
+}
+foreach name $port_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
 repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -83,7 +83,7 @@ set hold_margin 10
 
 # ROUTING
 set route_setup_margin 15                ;# ps of setup kept in hand at global route
-set slvt_target 30                     ;# percent of cells, against the limit of 35
+set slvt_target 33                     ;# percent of cells, against the limit of 35
 set slvt_margin 20                     ;# ps of setup slack a swap back to LVT must keep
 set route_layer_adjustment 0.25
 set route_slew_margin 10              ;# percent, for what extraction adds to the estimate
@@ -91,5 +91,6 @@ set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R 
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO ON THE ROUTED LAYOUT
+set port_buffer BUFx4_ASAP7_75t_L
 set eco_setup_margin 5                  ;# ps kept in hand against extracted timing
-set eco_hold_margin 5
+set eco_hold_margin 12                  ;# keeps the top's hold above release 1.2's +5.4 ps at sign-off
