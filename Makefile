@@ -245,6 +245,7 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/top/top.mk
+-include flow/top/units.mk
 include tools/equiv.mk
 -include tools/sim.mk
 -include flow/flat/flat.mk
