@@ -4,6 +4,7 @@ source $stage_dir/settings.tcl
 source $stage_dir/../reports.tcl
 source $stage_dir/../clock_leaves.tcl
 source $stage_dir/bank_clocks.tcl
+source $stage_dir/token_inputs.tcl
 
 read_level_libs {slow fast}
 read_db $results_dir/3_place.odb
@@ -83,6 +84,9 @@ for {set stage 0} {$stage < $slice_clock_delay_stages} {incr stage} {
     break
   }
 }
+
+# TOKEN INPUTS
+slvt_input_cones $token_input_ports
 
 detailed_placement
 

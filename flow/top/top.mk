@@ -62,7 +62,7 @@ $(foreach arrangement,$(TOP_ARRANGEMENTS),$(foreach density,$(TOP_CANDIDATE_DENS
 # CLOCK TREE, ROUTING AND GDS
 # The slice's views of every corner are read from here on.
 TOP_VIEWS := $(TOP_SLICE_LEF) $(foreach corner,ss tt ff,$(SLICE_DIR)/dsb_slice_$(corner).lib)
-TOP_CTS_FILES := flow/top/cts.tcl flow/top/bank_clocks.tcl flow/reports.tcl flow/clock_leaves.tcl
+TOP_CTS_FILES := flow/top/cts.tcl flow/top/bank_clocks.tcl flow/top/token_inputs.tcl flow/reports.tcl flow/clock_leaves.tcl
 TOP_STREAM_LEFS := $(STREAM_LEFS) $(TOP_SLICE_LEF)
 TOP_STREAM_CELLS := $(STREAM_CELLS) $(SLICE_DIR)/6_final.gds
 
