@@ -78,7 +78,7 @@ set bank_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 set bank_clock_tolerance 5           ;# ps a macro pin may run late of its former arrival
 set slice_clock_delay_cell BUFx4_ASAP7_75t_L
 set slice_clock_delay_stages 1
-set token_input_ports {tok_valid[*] tok_data[*]} ;# their cones to the registers are SLVT (token_inputs.tcl)
+set token_input_ports {tok_data[*]}    ;# their cones to the registers are SLVT (token_inputs.tcl)
 set slice_clock_tolerance 8
 set hold_margin 10
 

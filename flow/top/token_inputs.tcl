@@ -1,5 +1,5 @@
 # TOKEN INPUTS IN SLVT
-# tok_valid and tok_data reach the token ports' registers with an input delay
+# tok_data reaches the token ports' registers with an input delay
 # of 500 ps at SS and 0 ps at FF, from the register nearest the mean clock
 # arrival. With 5% OCV on both clock paths, a path from these pins to a
 # register may take about 200 ps at SS and must take about 60 ps at FF. In
@@ -9,7 +9,9 @@
 # +0.2 ps at FF (release 1.2: +5.4 ps). The cells between these pins and
 # their registers are therefore SLVT, whose delay falls less from FF to SS,
 # and are kept from resizing, so that hold buffers get the window. Registers
-# and clock gates are left as they are.
+# and clock gates are left as they are. tok_valid is left out: its cone holds
+# the ports' ready and valid logic, which with fixed cells missed setup by
+# 11.1 ps at SS (tok_valid[12] to port[12]'s tok_ready, r22).
 proc slvt_input_cones {ports} {
   set db [ord::get_db]
   set swapped 0
