@@ -85,7 +85,7 @@ if {$sdc_mode eq "shift"} {
   # Command steering and credits
   set_input_delay {*}$outside -max 530 [get_ports {cmd_valid cmd_data[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_data[*]}]
-  set_output_delay {*}$outside -max 400 [get_ports {crd_return[*]}]
+  set_output_delay {*}$outside -max 450 [get_ports {crd_return[*]}]
   set_output_delay {*}$outside -min -30 [get_ports {crd_return[*]}]
 
   # Lookup requests
@@ -109,9 +109,10 @@ if {$sdc_mode eq "shift"} {
 
   # Issue ports run from the slice register to the die pins, which carry 450 ps
   # of their own, through about 100 ps of top wiring and the top's hold
-  # buffers.
+  # buffers. At 833 ps the die outputs' hold at FF takes about 130 ps of hold
+  # buffers at SS in the top, whose side reached 586 ps in r21 and r23.
   set issue_outputs [get_ports {iss_valid[*] iss_data[*]}]
-  set_output_delay {*}$outside -max 575 $issue_outputs
+  set_output_delay {*}$outside -max 595 $issue_outputs
   set_output_delay {*}$outside -min 0 $issue_outputs
 
   # Reset and slice number

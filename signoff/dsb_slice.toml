@@ -49,7 +49,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "crd_return*"
 modes = ["func"]
-output_ns = [-0.03, 0.4]
+output_ns = [-0.03, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -114,7 +114,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "iss_*"
 modes = ["func"]
-output_ns = [0.0, 0.575]
+output_ns = [0.0, 0.595]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30.0
 

@@ -8,10 +8,10 @@ set port_shares {
     {cmd_* input 530 0}
     {look_req_* output 460 -50}
     {look_req_* input 400 0}
-    {crd_return* output 400 -30}
+    {crd_return* output 450 -30}
     {rst_n input 420 50}
     {slice_id* input 420 0}
-    {iss_* output 575 0}
+    {iss_* output 595 0}
     {scan_* any 575 0}
     {* any 450 0}
   }
