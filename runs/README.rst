@@ -189,6 +189,56 @@ router's, where a global route was run.
      - n/a
      - n/a
      - as r17
+   * - `r19 <r19_first_833.rst>`_
+     - both, flat
+     - aac9932, eadb7de
+     - first layouts at 833 ps; the token gates' enables from flops, top SLVT target 33%
+     - +4.3 (top flow), +5.1 (top), +7.1 (slice), sign-off slack
+     - 0
+     - +0.1 (top), +17.2 (slice), sign-off slack
+     - n/a
+     - 0
+     - not kept
+   * - `r20 <r20_port_nets_kept.rst>`_
+     - dsb_top, flat
+     - aac9932 and a trial change
+     - input port nets kept from repair at placement; taken back
+     - -22.7 (top flow)
+     - n/a
+     - -9.9 (flat, 296 endpoints)
+     - n/a
+     - 0
+     - not kept
+   * - `r21 <r21_port_buffers.rst>`_
+     - both, flat
+     - 99792db
+     - ECO mends unbuffered input ports, hold margin 12 ps
+     - +2.6 (top), +7.5 (slice), sign-off slack; +4.6 flat
+     - 0
+     - +4.4 (top), +17.2 (slice), sign-off slack; +0.2 flat
+     - n/a
+     - 0
+     - not kept
+   * - `r22 <r22_token_inputs_slvt.rst>`_
+     - dsb_top
+     - adb8502
+     - both token inputs' cones SLVT and fixed
+     - -11.1 (top flow), -9.1 (one corner)
+     - -133.3 (top flow)
+     - +7.8 (top flow)
+     - n/a
+     - 0
+     - not kept
+   * - `r23 <r23_token_data_slvt.rst>`_
+     - dsb_top, flat
+     - 5974423
+     - tok_data's cones alone SLVT and fixed; flat check fails the issue and credit shares
+     - +4.5 (top flow), +5.0 flat
+     - 0
+     - +12.3 (top flow), +12.1 flat
+     - n/a
+     - 0
+     - not kept
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later
