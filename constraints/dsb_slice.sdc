@@ -104,15 +104,16 @@ if {$sdc_mode eq "shift"} {
   # 40 ps of that is given to the slice as hold, and the response registers
   # need no hold buffers.
   set response_inputs [get_ports {look_rsp_valid[*] look_rsp_flags[*]}]
-  set_input_delay {*}$outside -max 630 $response_inputs
+  set_input_delay {*}$outside -max 640 $response_inputs
   set_input_delay {*}$outside -min 40 $response_inputs
 
   # Issue ports run from the slice register to the die pins, which carry 450 ps
   # of their own, through about 100 ps of top wiring and the top's hold
   # buffers. At 833 ps the die outputs' hold at FF takes about 130 ps of hold
-  # buffers at SS in the top, whose side reached 586 ps in r21 and r23.
+  # buffers at SS in the top, and the southern slices' clock delay stage adds
+  # its 35 ps: the top's side reached 586 ps in r21 and r23 and 613 ps in r24.
   set issue_outputs [get_ports {iss_valid[*] iss_data[*]}]
-  set_output_delay {*}$outside -max 595 $issue_outputs
+  set_output_delay {*}$outside -max 620 $issue_outputs
   set_output_delay {*}$outside -min 0 $issue_outputs
 
   # Reset and slice number

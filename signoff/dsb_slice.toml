@@ -28,7 +28,7 @@ max = 0.833
 [[timing.port]]
 name = "look_rsp_*"
 modes = ["func"]
-input_ns = [0.04, 0.63]
+input_ns = [0.04, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -114,7 +114,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "iss_*"
 modes = ["func"]
-output_ns = [0.0, 0.595]
+output_ns = [0.0, 0.62]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 30.0
 

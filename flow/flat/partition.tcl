@@ -3,7 +3,7 @@
 # SDC sets them. The first entry that matches a port and its direction binds.
 set port_shares {
   func {
-    {look_rsp_* input 630 40}
+    {look_rsp_* input 640 40}
     {lane_* input 500 0}
     {cmd_* input 530 0}
     {look_req_* output 460 -50}
@@ -11,7 +11,7 @@ set port_shares {
     {crd_return* output 450 -30}
     {rst_n input 420 50}
     {slice_id* input 420 0}
-    {iss_* output 595 0}
+    {iss_* output 620 0}
     {scan_* any 575 0}
     {* any 450 0}
   }

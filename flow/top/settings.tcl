@@ -84,7 +84,7 @@ set hold_margin 10
 
 # ROUTING
 set route_setup_margin 15                ;# ps of setup kept in hand at global route
-set slvt_target 33                     ;# percent of cells, against the limit of 35
+set slvt_target 34.5                   ;# percent of cells, against the limit of 35
 set slvt_margin 20                     ;# ps of setup slack a swap back to LVT must keep
 set route_layer_adjustment 0.25
 set route_slew_margin 10              ;# percent, for what extraction adds to the estimate
