@@ -239,6 +239,16 @@ router's, where a global route was run.
      - n/a
      - 0
      - not kept
+   * - `r24 <r24_shares_595.rst>`_
+     - both, flat
+     - 603a53b
+     - issue share 595 ps, credits 450 ps; lookup pair misses at the top
+     - -6.8 (top flow), -0.3 flat
+     - -14.3 (top flow)
+     - +12.3 (top flow), +11.6 flat
+     - n/a
+     - 0
+     - not kept
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later
