@@ -238,7 +238,7 @@ FROZEN_START := signoff/start/dsb_top_release_1.2.def
 
 frozen-start:
 	test -n "$(FROZEN_SOURCE)"
-	python3 flow/top/cut_start.py $(FROZEN_SOURCE) $(FROZEN_START) --release 1.2 --commit 44f183c
+	python3 flow/top/cut_start.py $(FROZEN_SOURCE) $(FROZEN_START) --block dsb_slice --release 1.2 --commit 44f183c
 
 # CONTINUOUS INTEGRATION
 ci:

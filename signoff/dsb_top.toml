@@ -10,7 +10,9 @@ gds = "build/top/6_final.gds"
 # The 1.2 GHz grade is a new layout of the same block, and a chip must take
 # either grade unchanged, so the ports, their pin shapes and places, the pin
 # order and the outline stay release 1.2's. The start is release 1.2's routed
-# top cut down to its die, rows and pins by flow/top/cut_start.py.
+# top cut down to its die, rows and pins by flow/top/cut_start.py, with the
+# four slices' places, since the check reads the start as a netlist and fails
+# on one without a cell; none of the kept items judges them.
 [frozen]
 start = "signoff/start/dsb_top_release_1.2.def"
 keep = ["ports", "pins", "pin_order", "outline"]
