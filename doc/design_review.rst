@@ -9,7 +9,8 @@ change replaced a fix, the row points to it. D1 to D5 are the changes that the
 design work made to the architecture, each worked through in the same way.
 E1 to E6 come from one pass over the ``cmd_full`` ECO of release 1.2 (Plan,
 ECO after release 1.1), working the new rule through the place counters cycle
-by cycle.
+by cycle. S1 to S6 come from one pass over the plan for the 1.2 GHz grade
+(Plan, Speed grade of 1.2 GHz).
 Every fix is in the Plan and the Interface note as they now stand.
 
 The bench's ten runs (workload, latency, single queue, reset, credits,
@@ -363,8 +364,11 @@ what it found. The plan's Power and Clock sections carry every fix.
        on the model's old threshold.
      - low
      - The depth test takes the bench's folder too, and ``make
-       test-depth-eco`` runs the patched copy.
-     - the depth test on the ECO's copy at depths 6 and 14 (r17)
+       test-depth-eco`` ran the patched copy. Release 1.3's first landing
+       folded the patches into rtl/ and tb/ and retired that target:
+       ``make test-depth`` now runs the head's bench, which is release 1.2's.
+     - the depth test on the ECO's copy at depths 6 and 14 (r17); ``make
+       test-depth`` in ``make ci`` since a54b3b5
    * - E6
      - The protocol model still checks release 1.1's rule, so it says nothing
        of the new one.
@@ -373,16 +377,103 @@ what it found. The plan's Power and Clock sections carry every fix.
        and checks the new rule.
      - ``make model`` (r17)
 
+Speed grade of 1.2 GHz
+----------------------
+
+The plan for the 1.2 GHz grade (Plan, Speed grade of 1.2 GHz) was worked
+through in the same way after release 1.2, against the released scripts,
+records and lock. S1 to S6 are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 36 18
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - The frozen check's start was to be "a floorplan of release 1.2", but
+       the head's scripts can't rebuild release 1.2, so on a clean checkout
+       the start would be missing, and a check that can't run fails, or would
+       be the head's own floorplan, which proves nothing.
+     - high
+     - ``flow/top/cut_start.py`` cut release 1.2's routed top, built once at
+       44f183c, down to its die, rows and pins, and the cut DEF is committed
+       with it as ``signoff/start/dsb_top_release_1.2.def``, the ``start`` of
+       ``dsb_top``'s ``[frozen]`` table, which keeps ports, pins, pin order
+       and outline.
+     - sign-off's ``frozen`` of ``dsb_top`` in the release run (r26)
+   * - S2
+     - ``rclk`` captures the read address and launches the bank's output
+       register, so an earlier read clock moves slack from the address stage
+       to the response stage and back. At 833 ps the pair may be short in
+       sum, and an earlier clock or a shorter crossbar eats the response hold
+       margin at FF above the slice's 40 ps.
+     - medium
+     - The two stages were budgeted as a pair from r18, where the address stage
+       read -49.3 ps and the response stage's top side 623.3 ps of its old
+       680 ps. ``rclk`` was not moved, since the address stage showed no
+       spare. The slice's response share is 640 ps late (630 ps at first,
+       raised in r24) with a 40 ps early bound.
+     - r18; flat timing at SS and FF in every placement (r25: the responses'
+       top side 582.9 to 589.8 ps of 640 ps at SS, and 66.6 ps at least
+       against the 40 ps hold requirement at FF; flat setup +9.0 ps)
+   * - S3
+     - The lock holds release 1.2's bench, while the commits of releases 1.0
+       to 1.2 carry release 1.1's tb/, so ``make signoff`` on them fails the
+       lock check. A project tb/pending of ``*`` would also switch the release
+       script from the release bars to recording.
+     - medium
+     - Releases 1.0 to 1.2 stand on their release runs (r13, r16, r17); a
+       rebuild from their commits is checked with every group but ``lock``,
+       as the README's releases table says. The project's tb/pending stays
+       empty.
+     - the release run of release 1.3 with ``--release`` (r26); the
+       README's releases table
+   * - S4
+     - After the fold, CI's first step would apply the ECO patches to a tree
+       that already holds them, the cone probe would expect the flag at two
+       places, and the release script would still sign off ``dsb_top_eco``.
+       Every landing would fail.
+     - medium
+     - The folding commit (a54b3b5) also removed the ECO lane of CI, eco/,
+       the ECO's configuration, design file and record rows, and points the
+       release script at ``dsb_slice`` and ``dsb_top``.
+     - ``make ci`` on a fresh clone of a54b3b5 at 909 ps: 31 steps passed,
+       none failed, 1,904 s
+   * - S5
+     - doc/interface.rst was to stay unchanged, yet its clock row gave
+       909 ps, so release 1.3's interface would state the wrong period.
+     - low
+     - Only the clock row changed: 909 ps for the 1.1 GHz grade and 833 ps
+       for the 1.2 GHz grade.
+     - reading of doc/interface.rst against both SDCs and design files
+       (aac9932)
+   * - S6
+     - The expected 175 mW scaled every milliwatt by 909/833, but the 80 mW
+       that the limits fix for the macros and about 9 mW of leakage don't
+       scale, so the figure was about 8 mW high.
+     - low
+     - About 167 mW is expected, before the leakage of any added SLVT.
+     - sign-off's ``power`` of ``dsb_top`` at 833 ps: 170.19 mW, with the
+       top's SLVT share at 34.5% against release 1.2's 30.0% (r25, r26)
+
 Open points
 -----------
 
 These rows stay open, or the fixes leave a weakness.
 
-* R8 is open. The slice is placed (r02), but no global route has been run at
-  the slice level, so routing at the backlog macros is unchecked.
-* R10 is open. The top's drop at placement is 1.21% on ``VDD`` (r03, an
-  estimate with each slice at 60 mW), and the sign-off drop check has not been
-  run at either level.
+* R8 is closed. The slice was routed globally with no overflow against real
+  capacity and then in detail with no violation (r05), and sign-off's routing
+  and drc checks have passed on it in every release run since (r13, r16,
+  r17).
+* R10 is closed. Sign-off's drop check has run at both levels in every
+  release. It first failed at the top with 2.93% (r09), and passed once the
+  bumps over the slices stood 25 um apart: 2.041% at the top and 0.252% in the
+  slice on ``VDD`` in release 1.0 (r13), 0.847% and 0.193% in releases 1.1
+  and 1.2 (r16, r17).
 * R3 leaves no margin at depth 6. A lookup that waits a cycle, for another
   channel's row in the same bank or for a second row that one entry needs in
   one bank, lengthens the turnaround and drops a single queue below one
@@ -393,9 +484,69 @@ These rows stay open, or the fixes leave a weakness.
   360 um away. It meets timing only after placement repair (r04). A register
   stage would move the ready fall to ``t+2`` and so change the Interface
   reset timing.
-* The northern slices' issue nets run on M7 over the southern slices between
-  the top's M7 power straps. The global route of r03 ends with 1 to 6 tracks
-  of overflow, and no detailed route has shown that these nets fit.
-* The top has 37,991 cells of its own against the estimate of 26,000. The
-  crossbar and the pairwise grant matrices account for the difference, but no
-  run has recorded the split by unit.
+* The northern slices' issue nets, which run on M7 over the southern slices
+  between the top's M7 power straps, have been routed in detail with every
+  other net since r07 (no router violation), and sign-off's routing check has
+  passed on them in every release run (r13, r16, r17). The global route's
+  overflow seen in r03 did not carry into the detailed route. This point is
+  closed.
+* The top has about 38,000 cells of its own against the estimate of 26,000.
+  ``make top-units`` synthesizes each of its units alone at 833 ps and
+  records the split (``build/units/cells_by_unit.txt``; the table below is
+  its run on 99792db). The lookup's response crossbar alone takes 15,970
+  cells, 41% of the top's own, and the rest of the lookup (row choice and
+  same-row grants) 4,462, so the crossbar and the pairwise matrices account
+  for the difference. The units alone sum to 97.1% of the flat synthesis
+  (38,779 cells). This point is closed.
+
+  .. list-table:: The top's own cells by unit, each synthesized alone at 833 ps
+     :header-rows: 1
+
+     * - unit
+       - placed
+       - cells each
+       - cells in all
+     * - ``dsb_tok_in``
+       - 16
+       - 153
+       - 2,448
+     * - ``dsb_tok_merge``
+       - 1
+       - 4,256
+       - 4,256
+     * - ``dsb_flag_store`` (banks as macros)
+       - 1
+       - 2,554
+       - 2,554
+     * - ``dsb_look``: ``dsb_top_crossbar``
+       - 1
+       - 15,970
+       - 15,970
+     * - ``dsb_look``: ``dsb_top_look_channel``
+       - 8
+       - 460
+       - 3,680
+     * - ``dsb_look``: ``dsb_top_arbiter``
+       - 16
+       - 81
+       - 1,296
+     * - ``dsb_look``: the rest
+       - 1
+       - 4,462
+       - 4,462
+     * - ``dsb_cmd_in``
+       - 1
+       - 2,881
+       - 2,881
+     * - ``dsb_tok_bcast``, reset pipelines, ready
+       - 4
+       - n/a
+       - 91
+     * - units in all
+       -
+       -
+       - 37,638
+     * - flat synthesis of the top
+       -
+       -
+       - 38,779

@@ -8,10 +8,20 @@ derived in the Plan. The ports and their formats are the Interface note's
 (section Top-level ports), and the floorplan, clocking and budgets behind them
 are in the Plan.
 
+Release 1.3 is the 1.2 GHz grade of the same block: ``clk`` at 833 ps in
+``func``, against 909 ps for the 1.1 GHz grade of releases 1.0 to 1.2. Its
+ports, pin shapes and places, pin order, outline and cycles are release
+1.2's, so a chip takes either grade with the same pin map and the same
+protocol; sign-off's frozen check of ``dsb_top`` holds release 1.3's top to
+release 1.2's interface (``signoff/start/dsb_top_release_1.2.def``). The
+slice's shares were derived again for 833 ps (Port budgets), and both levels
+are a new layout (r25).
+
 Figures below come from the layout of r11 (release 1.0) unless another run is
 named. The clock, the port budgets' margins, the drop and the power were
-measured again on release 1.1's layout (r16), and flat timing and sign-off
-again on release 1.2's (r17); the others were not. Each
+measured again on release 1.1's layout (r16), flat timing and sign-off again
+on release 1.2's (r17), and all of these on release 1.3's (r25); the others
+were not. Each
 figure names its run, and ``runs/`` holds the records.
 
 Hand-off package
@@ -19,7 +29,8 @@ Hand-off package
 
 ``make handoff`` builds the package into ``build/handoff/``: the slice from
 ``build/slice`` and the top from ``build/top``, with flat timing of that top
-and the slices. Release 1.2's package was built at its commit (44f183c), from
+and the slices. Release 1.3's package is built at its commit from the
+head's two levels at 833 ps. Release 1.2's package was built at its commit (44f183c), from
 the unchanged slice and the top after the ECO of release 1.2, whose bumps and
 feed points came from release 1.1's floorplan stage. ``manifest.csv`` gives each file's size,
 SHA-256, source, how it was made, the release and the commit, with a note
@@ -201,34 +212,41 @@ specification allows at most 650 ps of insertion from that pin to any register
 or macro clock pin of either level, with at most 120 ps of skew, and the
 neighbours are clocked on that understanding.
 
-.. list-table:: Clock at the ``clk`` pin, flat timing of both levels (release 1.1, r16)
+.. list-table:: Clock at the ``clk`` pin, flat timing of both levels (release 1.3, r25; release 1.1 and 1.2, r16)
    :header-rows: 1
 
    * - corner
      - insertion, latest
      - skew over both levels
      - mean arrival at the top's registers
-     - release 1.0 (r11)
+     - mean arrival, release 1.1 and 1.2
+     - mean arrival, release 1.0 (r11)
    * - SS
-     - 623.4 ps
-     - 55.6 ps
+     - 582.1 ps (623.4)
+     - 45.4 ps (55.6)
+     - 519.2 ps
      - 539.6 ps
      - 519.2 ps
    * - TT
-     - 469.2 ps
-     - 47.6 ps
+     - 441.8 ps (469.2)
+     - 35.0 ps (47.6)
+     - 391.8 ps
      - 406.4 ps
      - 391.9 ps
    * - FF
-     - 382.5 ps
-     - 45.3 ps
+     - 361.7 ps (382.5)
+     - 31.9 ps (45.3)
+     - 319.3 ps
      - 331.0 ps
      - 319.9 ps
 
-The mean arrival at the top's registers is 20.4 ps later at SS than in
-release 1.0 (14.5 ps at TT, 11.1 ps at FF), because the tree was rebuilt
-around the new clock gates. A neighbour clocked to match release 1.0 must
-move by that much.
+Release 1.1's figures are in brackets. The mean arrival at the top's
+registers was 20.4 ps later at SS in release 1.1 than in release 1.0 (14.5 ps
+at TT, 11.1 ps at FF), because the tree was rebuilt around the new clock
+gates. Release 1.3's tree, built anew at 833 ps, is 20.4 ps earlier than
+release 1.2's at SS (14.6 ps at TT, 11.7 ps at FF), and within 0.4 ps of
+release 1.0's. A neighbour clocked to match release 1.2 must move by that
+much for release 1.3: the die's port budgets count from this mean.
 
 Every register-file macro clock pin, ``rclk`` and ``wclk`` of each bank and
 backlog macro, is driven by a clock gate (``ICGx1``) in the SRAM wrapper
@@ -289,7 +307,8 @@ Minimum delays are 0. ``scan_en`` is held at 0 in ``func`` and at 1 in
 
 The slice's budgets are the outside shares of its ports, derived from flat
 timing of the routed top in the Plan (section Partition budgets), which holds
-the table and its reasons. ``dsb_slice_budgets.csv`` gives them as
+the table and its reasons; release 1.3's shares at 833 ps are in the Plan's
+section Speed grade of 1.2 GHz. ``dsb_slice_budgets.csv`` gives them as
 ``constraints/dsb_slice.sdc`` sets them in each mode, read by
 ``scripts/budgets.py`` from the written SDCs. A negative minimum on an output
 (``look_req_*`` -50 ps, ``crd_return`` -30 ps) is a hold requirement past the
@@ -297,10 +316,11 @@ edge. The issue ports carry 30 fF, the other outputs 4 fF.
 
 Flat timing measures what the top takes of each share in every placement
 (``timing/flat_*_ports.rpt``) and ``timing/flat_check.rpt`` holds it to the
-budgets. In release 1.1 (r16) every port group meets its share in all four
-placements, by 17.1 ps at least (the issue data of ``u_slice2`` at SS), and
-every hold requirement by 24.3 ps at least (the responses of ``u_slice3`` at
-FF). In release 1.0 (r11) the figures were 34.1 ps and 7.0 ps.
+budgets. In release 1.3 (r25) every port group meets its share in all four
+placements, by 33.7 ps at least (the requests of ``u_slice3`` at SS), and
+every hold requirement by 26.6 ps at least (the responses of ``u_slice3`` at
+FF). In release 1.1 (r16) the figures were 17.1 ps and 24.3 ps, in release
+1.0 (r11) 34.1 ps and 7.0 ps.
 
 The slice's slow Liberty view (``dsb_slice_ss.lib``) is a budgeted view. Each
 input's setup arc is raised by that input's slack at its budget plus 20 ps,
@@ -338,7 +358,7 @@ points.
 Drop at each level
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Sign-off's static drop (release 1.1, r16; release 1.0 in brackets, r11)
+.. list-table:: Sign-off's static drop (release 1.3 at 833 ps, r25; release 1.1 and 1.2 in brackets, r16)
    :header-rows: 1
 
    * - level
@@ -347,23 +367,29 @@ Drop at each level
      - ``VSS``
    * - slice, fed over its M6 pins
      - 0.5%
-     - 0.193% (0.252%)
-     - 0.192% (0.304%)
+     - 0.28% (0.193%)
+     - 0.29% (0.192%)
    * - top, at its feed points
      - 2.5%
-     - 0.847% (2.041%)
-     - 0.925% (2.229%)
+     - 0.91% (0.847%)
+     - 0.99% (0.925%)
    * - both
      - 3%
-     - 1.040% (2.293%)
-     - 1.117% (2.533%)
+     - 1.19% (1.040%)
+     - 1.28% (1.117%)
+
+Release 1.0 read 2.293% and 2.533% in all (r11).
 
 Power draw
 ~~~~~~~~~~
 
-Sign-off's ``power`` check on the bench's workload reads 160.78 mW for
-the block, the four slices included at 22.44 mW each (release 1.0: 366.9 mW
-and 54.1 mW). Of it, 80 mW is the figure that the specification takes for the
+Sign-off's ``power`` check on the bench's workload reads 170.19 mW for the
+block at 833 ps in release 1.3, the four slices included at 24.02 mW each
+(r25). The 1.1 GHz grade of releases 1.1 and 1.2 read 160.78 mW and
+22.44 mW at 909 ps (release 1.0: 366.9 mW and 54.1 mW). The 1.2 GHz grade
+draws more because the switching scales with the clock while the macros'
+fixed share and most of the leakage don't, and because the top's SLVT share
+rose from 30.0% to 34.5%. Of it, 80 mW is the figure that the specification takes for the
 32 macros. The macros' clocks run only in cycles with an access, so a
 neighbour's grid sees the banks' draw follow the token and lookup traffic.
 
@@ -528,6 +554,11 @@ Each step's log is in ``build/release/logs/`` and the summary in
 Not checked, and open
 ---------------------
 
+* The two grades share ports, pins, pin order, outline and cycles, but not
+  the clock tree: release 1.3's mean arrival at the top's registers is
+  20.4 ps earlier at SS than release 1.2's (section Clock). A chip that
+  balances its spine to one grade sees the other's difference as skew at the
+  die ports. No chip-level timing was run with either grade.
 * drc was drawn on sampled windows only, 245 of 1,225 at the top and 46 of 228
   in each of four draws at the slice, with no marker (r10).
 * lvs compares connectivity without devices, because the kit has no LVS deck

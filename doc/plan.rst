@@ -843,6 +843,7 @@ Each budget holds in all four placements for these reasons.
 
 Flat timing (``make flat-check``) checks every slice port path against its
 budget in all four placements, with the extracted parasitics of both levels.
+Release 1.3's budgets at 833 ps are in section Speed grade of 1.2 GHz.
 
 In ``shift`` every slice port has 2.0 ns outside, except ``scan_en``,
 ``scan_in`` and ``scan_out``, which pass through the top and take 2.5 ns
@@ -1000,6 +1001,9 @@ original plan were not enough (see the models note).
 Targets and status
 ------------------
 
+Release 1.3's figures at 833 ps, with release 1.2's at 909 ps in brackets
+where they changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
@@ -1008,38 +1012,42 @@ Targets and status
      - specification
      - status
    * - clock in ``func``
-     - 909 ps at SS with 5% OCV, hold at SS and FF
-     - sign-off: slice +24.9 ps setup at SS and +14.9 ps hold, top
-       +29.5 ps and +5.4 ps (r17); flat timing +25.1 ps and +6.2 ps (r17)
+     - 833 ps at SS with 5% OCV, hold at FF (1.2 GHz grade); at most 909 ps
+     - sign-off: slice +3.3 ps setup at SS and +16.2 ps hold, top
+       +12.7 ps and +8.9 ps (r25; release 1.2 at 909 ps: +24.9/+14.9 and
+       +29.5/+5.4, r17); flat timing +9.0 ps and +8.6 ps (r25)
    * - token rate (``tokens_per_kcycle``)
      - at least 1,990
-     - 2,000 in the bench's workload run
+     - 2,000 in the bench's workload run (r25)
    * - command rate (``commands_per_kcycle``)
      - at least 995
-     - 1,000 in the bench's workload run
+     - 1,000 in the bench's workload run (r25)
    * - token to issue (``token_to_issue_cycles``)
      - at most 11
-     - 7 in the bench's latency run
+     - 7 in the bench's latency run (r25)
    * - clock insertion and skew
      - at most 650 ps and 120 ps
-     - 623.4 ps and 55.6 ps at SS in flat timing (r17)
+     - 582.1 ps and 45.4 ps at SS in flat timing (r25; 623.4 and 55.6, r17)
    * - static drop
      - 3% per rail, 2.5% top and 0.5% slice
-     - sign-off's ir: top 0.847% + slice 0.193% on ``VDD``, 0.925% +
-       0.192% on ``VSS`` (r17)
+     - sign-off's ir: top 0.91% + slice 0.28% on ``VDD``, 0.99% + 0.29% on
+       ``VSS`` (r25; 0.847% + 0.193% and 0.925% + 0.192%, r17)
    * - SLVT share
      - at most 35% of cells
-     - top 30.0% (r17), slice 2.4% (r16)
+     - top 34.5%, slice 7.6% (r25; 30.0% and 2.4%)
    * - slice utilization
      - 62%
-     - 62.2% of the core at the floorplan, 70.7% routed (r16)
+     - 62.3% of the core at the floorplan, 71% routed (r25)
    * - outline
      - 2:1, channels at most 12 um
-     - 483.300 x 241.650 um, channels 11.988 um, south strip 8.064 um (r04)
+     - 483.300 x 241.650 um, channels 11.988 um, south strip 8.064 um,
+       release 1.2's (frozen check, r25)
+   * - power on sign-off's workload
+     - at most 257 mW at the top
+     - 170.19 mW, each slice 24.02 mW (r25; 160.78 and 22.44 mW at 909 ps)
 
-The bench figures come from sign-off's bench check of ``dsb_top_eco``, on the
-patched RTL and bench of release 1.2 (r17); the head holds that RTL and bench
-in ``rtl/`` and ``tb/``.
+The bench figures come from sign-off's bench check of both levels on the
+head's RTL and bench, which are release 1.2's.
 
 RTL freeze
 ----------
@@ -1124,3 +1132,233 @@ signoff`` on the head synthesizes and lays out both levels from the head's RTL
 and signs off ``dsb_slice`` and ``dsb_top``. Releases 1.0 to 1.2 stand on
 their release runs (r13, r16, r17); a rebuild from their commits, whose
 ``tb/`` is release 1.1's bench, is checked with every group but ``lock``.
+
+Speed grade of 1.2 GHz
+----------------------
+
+Release 1.3 is release 1.2's block closed at 1.2 GHz: 833 ps in ``func`` at
+SS, 0.63 V, 100 C, with 5% OCV, 30 ps setup and 8 ps hold uncertainty, and
+hold at FF. It is a new implementation of both levels from synthesis to GDS.
+A chip can take either grade without a change on its side:
+
+* Function and cycles are release 1.2's. No register stage is added, removed
+  or moved across a boundary that a port sees, and the locked bench, which is
+  release 1.2's, checks every latency exactly. Neither lookup stage gains a
+  cycle, since the slot turnaround has no spare cycle at depth 6.
+* The top's ports, pin shapes and places, pin order and outline are release
+  1.2's. ``flow/top/cut_start.py`` cut release 1.2's routed top, built at
+  44f183c, down to its die, rows and pins, and sign-off's frozen check of
+  ``dsb_top`` holds the new top to that start
+  (``signoff/start/dsb_top_release_1.2.def``). The slice keeps its outline.
+* In the Interface note only the clock row changes. ``shift`` stays at 5 ns.
+  Both SDCs and both design files take 833 ps, and each sign-off
+  configuration holds it by a period goal. The locked limits, whose 909 ps is
+  the longest period allowed, are unchanged.
+
+Where the time went
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed layouts timed at 833 ps (``make retime``, r18) fail
+2,571 endpoints flat, worst -50.9 ps, in the groups that the plan expected:
+the token ports' head registers through the merge's arbitration and the die
+inputs into the ports' clock gates, the lookup's address stage (-49.3 ps),
+the slice's backlog, lanes and issue stage (-48.7 ps), the token merge into
+the banks, and the bank write gates' enables (-13.7 ps). The response stage
+met its old share with 56.7 ps to spare on the top's side, and the issue
+outputs kept +10.3 ps end to end.
+
+What changed, each for a reason from a report:
+
+* The token ports' two clock gates take their enables from flops
+  (``tok_ready``, and ``spare_valid_q | tok_ready``), no longer from
+  ``tok_valid`` and ``rst_n`` at the die pins, which reached the gates 26 to
+  40 ps late (r18, r19). An entry loaded without a transfer is never read.
+* The top's SLVT target rises from 30% to 33% of cells, for the token merge
+  and the lookup channels' arbitration (r19). The limit is 35%.
+* The ECO stage on the routed layout gives a buffer back to any input port
+  that meets logic directly, keeps the input nets out of its own repair, and
+  repairs hold to 12 ps (r19, r21). Keeping the port nets from repair at
+  placement instead cost 22.7 ps of setup and 296 hold faults (r20).
+* The die's token data inputs have a narrow window: 500 ps of input delay at
+  SS and 0 ps at FF, counted from the register nearest the mean arrival, with
+  5% OCV on both clock paths, leave a ``tok_data`` path about 200 ps at SS and
+  ask for about 55 ps at FF. In RVT the load select took 93 ps of it at SS and
+  26 ps at FF, and hold stopped at +0.2 ps flat (r21). The cells between
+  ``tok_data`` and its registers are SLVT and kept from resizing in the clock
+  tree stage (``flow/top/token_inputs.tcl``), and flat hold rose to
+  +12.1 ps (r23). With ``tok_valid``'s cone fixed as well, the ports' ready
+  logic missed setup (r22), so that cone is left to the repairs.
+* The partition budgets are derived again for 833 ps (below), and the issue
+  and credit shares were raised once flat timing showed the top's side over
+  them (r23).
+* ``rclk`` is not moved. The address stage, which an earlier read clock
+  would shorten, had no spare at 833 ps (-49.3 ps in r18), and the response
+  stage holds its share at the top (below) and its 40 ps hold requirement at
+  FF.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Each share is the time outside the slice, counted from the mean clock
+arrival at the slice's registers; the slice keeps 833 ps less 30 ps and the
+share. The shares were first set from r18's top side at 833 ps, giving each
+group the top's side and the slice what its paths take, and then the issue
+outputs rose from 575 to 595 ps and the credits from 400 to 450 ps (r23).
+
+The tables give the top's side of the worst path of each group in the four
+placements, and the margin to the share, from flat timing of both routed
+levels (``make flat-timing flat-check`` on r25's layouts). Every group also
+meets its share at the corners not shown (SS early, TT), and the slice meets
+every share in its own sign-off timing. The responses' hold requirement of
+40 ps at FF is met with 26.6 ps or more to spare (below), so ``rclk`` needs no
+move for hold either.
+
+.. list-table:: Slice budgets in func at 833 ps (r25), late, top's side at SS (ps)
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10
+
+   * - ports
+     - share
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+     - margin
+   * - ``lane_valid``, ``lane_token``
+     - 500 ps
+     - 279.9
+     - 325.6
+     - 391.7
+     - 402.4
+     - +97.6
+   * - ``cmd_valid``, ``cmd_data``
+     - 530 ps
+     - 348.7
+     - 437.9
+     - 356.0
+     - 432.0
+     - +92.1
+   * - ``crd_return``
+     - 450 ps
+     - 213.4
+     - 327.9
+     - 170.2
+     - 216.1
+     - +122.1
+   * - ``look_req_valid``, ``look_req_tile``, ``look_req_used``
+     - 460 ps
+     - 290.5
+     - 333.5
+     - 423.7
+     - 426.3
+     - +33.7
+   * - ``look_req_ready``
+     - 400 ps
+     - 236.2
+     - 228.1
+     - 266.5
+     - 237.5
+     - +133.5
+   * - ``look_rsp_valid``, ``look_rsp_flags``
+     - 640 ps
+     - 585.8
+     - 589.8
+     - 582.9
+     - 584.6
+     - +50.2
+   * - ``rst_n``
+     - 420 ps
+     - 302.1
+     - 298.5
+     - 276.7
+     - 292.7
+     - +117.9
+   * - ``iss_valid``, ``iss_data``, with 30 fF
+     - 620 ps
+     - 543.4
+     - 549.8
+     - 571.5
+     - 582.3
+     - +37.7
+   * - ``scan_in``, ``scan_out``
+     - 575 ps
+     - 519.5
+     - 434.1
+     - 453.3
+     - 452.0
+     - +55.5
+
+.. list-table:: Slice budgets in func at 833 ps (r25), early, top's side at FF (ps)
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10
+
+   * - ports
+     - share
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+     - margin
+   * - ``lane_valid``, ``lane_token``
+     - 0 ps
+     - 71.7
+     - 80.7
+     - 139.1
+     - 151.9
+     - +71.7
+   * - ``cmd_valid``, ``cmd_data``
+     - 0 ps
+     - 114.0
+     - 166.7
+     - 93.7
+     - 160.2
+     - +93.7
+   * - ``crd_return``
+     - -30 ps
+     - 45.4
+     - 92.0
+     - 16.8
+     - 83.9
+     - +46.8
+   * - ``look_req_valid``, ``look_req_tile``, ``look_req_used``
+     - -50 ps
+     - 16.1
+     - -3.1
+     - 10.5
+     - 8.8
+     - +46.9
+   * - ``look_req_ready``
+     - 0 ps
+     - 79.6
+     - 80.2
+     - 60.1
+     - 65.1
+     - +60.1
+   * - ``look_rsp_valid``, ``look_rsp_flags``
+     - 40 ps
+     - 82.4
+     - 77.9
+     - 67.5
+     - 66.6
+     - +26.6
+   * - ``rst_n``
+     - 50 ps
+     - 141.7
+     - 137.6
+     - 131.1
+     - 135.2
+     - +81.1
+   * - ``iss_valid``, ``iss_data``, with 30 fF
+     - 0 ps
+     - 41.9
+     - 45.0
+     - 50.4
+     - 52.1
+     - +41.9
+   * - ``scan_in``, ``scan_out``
+     - 0 ps
+     - 62.6
+     - 27.8
+     - 45.8
+     - 44.2
+     - +27.8

@@ -249,6 +249,16 @@ router's, where a global route was run.
      - n/a
      - 0
      - not kept
+   * - `r25 <r25_closed_833.rst>`_
+     - both, flat
+     - eaaee31, record at 6b0a22c
+     - shares 620/640 ps, top SLVT 34.5%; both levels closed at 833 ps; record rows renewed
+     - +12.7 (top), +3.3 (slice), sign-off; +9.0 flat
+     - 0
+     - +8.9 (top), +16.2 (slice), sign-off; +8.6 flat
+     - n/a
+     - 0
+     - 8,300.7 (top), 13,106.1 (slice, sign-off)
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later

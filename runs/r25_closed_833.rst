@@ -54,3 +54,35 @@ Own checks
 On the same layouts in the worktree: ``make floorplan-check``,
 ``scan-sim-slice``, ``scan-sim-top``, ``xprop-slice``, ``xprop-top``,
 ``slice-equiv`` and ``top-equiv``, each ending with exit 0.
+
+Sign-off record runs
+--------------------
+
+Whole runs with ``--record`` in the same worktree, the slice at ``-j 8`` and
+then the top at ``-j 10``, renew both rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=63429 power_mw=24.018 period_ns=0.833 setup_slack_ns=0.003275 hold_slack_ns=0.0162
+
+   SIGNOFF FAIL dsb_top (not signed off): 29 passed; failed: frozen, rebuilt; not applicable: antenna, faults, record
+   ERROR rebuilt   there is no file build/top/dsb_top.sources.toml
+   ERROR frozen    build/signoff/dsb_top/frozen/start.v holds no cell in dsb_top
+   figures: synth_cells=39263 power_mw=170.19 period_ns=0.833 setup_slack_ns=0.012747 hold_slack_ns=0.008888
+
+Both top errors are set-up faults, not faults of the layout. The worktree's
+layout was built with ``make top-final``, which does not write the power
+sources that ``rebuilt`` reads (``make signoff`` builds them too). The frozen
+check reads its start as a netlist, and the start cut down to die, rows and
+pins had no cell. ``flow/top/cut_start.py`` now keeps the four slices'
+places (bf7b8b1), the start was written again from release 1.2's top rebuilt
+at 44f183c, whose rows and pins matched the earlier cut line for line, and
+``signoff run --only frozen,rebuilt`` on the same layouts then passed (frozen
+4 of 4: ports, pins, pin order, outline). The top's row was written by this
+run; the release run (r26) compares its own figures with it.
+
+Sign-off's static drop: slice 0.28% on ``VDD`` and 0.29% on ``VSS``, top
+0.91% and 0.99%. SLVT (``scripts/check_vt.py`` on the final DEFs): top 34.5%
+of 66,736 cells, slice 7.6% of 83,911. Mutants: both levels 2 of 2 items, the
+top's one survivor control mutant 99 as in r12 and r16.
