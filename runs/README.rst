@@ -259,6 +259,16 @@ router's, where a global route was run.
      - n/a
      - 0
      - 8,300.7 (top), 13,106.1 (slice, sign-off)
+   * - `r26 <r26_release.rst>`_
+     - both
+     - 6b0a22c
+     - release 1.3: both levels at 833 ps from a clean checkout, own checks, whole sign-off with ``--release``; ``make ci``; hand-off
+     - +12.7 (top), +3.3 (slice), sign-off
+     - 0
+     - +8.9 (top), +16.2 (slice), sign-off
+     - n/a
+     - 0
+     - 8,300.7 (top), 13,106.1 (slice, sign-off)
 
 ``signoff.csv`` holds the main figures of each level's last whole sign-off
 run, written by ``signoff run --record``; sign-off's record check holds later

@@ -1,7 +1,7 @@
 # Dornie-DSB
 
 Dornie-DSB is the dependency scoreboard of a dataflow training accelerator, in
-ASAP7 at 1.1 GHz. Sixteen producer tiles post region-completion tokens, which
+ASAP7 at 1.2 GHz (release 1.3; releases 1.0 to 1.2 are the 1.1 GHz grade). Sixteen producer tiles post region-completion tokens, which
 the block records in a flag store of sixteen two-port SRAM banks and broadcasts
 to four slices. Each slice holds eight in-order consumer queues and releases a
 descriptor on one of its two issue ports once every region that the descriptor
@@ -10,90 +10,89 @@ store, the lookups and the command steering; `dsb_slice` is a hardened
 partition placed four times. There is one clock, `clk`, and a synchronous
 reset, `rst_n`.
 
-![Routed top level of release 1.2: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r17.png)
+![Routed top level of release 1.3: four slices in the corners, the flag banks and the top's logic in the centre column](runs/images/top_final_r25.png)
 
-**Status: release 1.2 is signed off at both levels; the head works towards
-release 1.3, the 1.2 GHz grade, which is not signed off yet.** Release 1.2 is
-commit 44f183c. It moves `cmd_full` from two free places to three, so that a
-command processor that reads the flag two cycles late still finds a place for
-every descriptor (doc/interface.rst, Places and `cmd_full`). It was release
-1.1's slice and release 1.1's routed top after a metal-only ECO
-([r17](runs/r17_cmd_full_eco.rst)), with the RTL and bench changes kept as
-patches. The head holds that change in `rtl/` and `tb/` themselves, and the
-ECO's scripts, configuration and record rows are gone from it: `make signoff`
-and `make handoff` build both levels from the head's RTL and sign off
-`dsb_slice` and `dsb_top`. `tb/pending` is empty.
+**Status: release 1.3, the 1.2 GHz grade, is signed off at both levels at
+833 ps** ([r26](runs/r26_release.rst)). Release 1.3 is commit
+6b0a22c: release 1.2's block closed at 833 ps in `func` (SS, 0.63 V, 100 C,
+5% OCV, 30 ps setup and 8 ps hold uncertainty, hold at FF), laid out anew at
+both levels from synthesis to GDS. Its ports, pin shapes and places, pin
+order, outline and cycles are release 1.2's, which sign-off's frozen check
+shows against release 1.2's routed top (`signoff/start/dsb_top_release_1.2.def`,
+cut by `flow/top/cut_start.py` from that top built at 44f183c). Only the
+interface's clock row changes (909 ps for the 1.1 GHz grade, 833 ps for the
+1.2 GHz grade). `tb/` is the specification's locked bench, release 1.2's, and
+`tb/pending` is empty, so the release run applies the release bars. The way
+there, with each change and its reason, is in doc/plan.rst (Speed grade of
+1.2 GHz) and in runs r18 to r26. Commits after 6b0a22c change only
+documents and run records.
 
 | release | commit | what it is | how it stands |
 |---|---|---|---|
+| 1.3 | 6b0a22c | the 1.2 GHz grade: release 1.2 closed at 833 ps, both levels laid out anew | signed off by its release run ([r26](runs/r26_release.rst)) |
 | 1.2 | 44f183c | `cmd_full` at three free places, ECO on 1.1's routed top | signed off by its release run ([r17](runs/r17_cmd_full_eco.rst)) |
 | 1.1 | 6a14d6c | clock gating of the memories, the empty entries and the command register | signed off by its release run ([r16](runs/r16_release.rst)) |
 | 1.0 | 7a9cc54 | first signed-off release | signed off by its release run ([r13](runs/r13_release.rst)) |
 
 Each old release stands on its recorded release run. A rebuild from its own
 commit (`make signoff` on a checkout of it) reproduces its layouts and
-hand-off, but the commits of releases 1.0 to 1.2 carry release 1.1's bench in
-`tb/`, while the specification's locked bench is now release 1.2's. Against
-today's lock their `lock` check therefore fails, and such a rebuild is checked
-with every group of `signoff run` but `lock`.
+hand-off (release 1.2's top was rebuilt so for r18 and for the frozen start,
+and matched), but the commits of releases 1.0 to 1.2 carry release 1.1's
+bench in `tb/`, while the specification's locked bench is now release 1.2's.
+Against today's lock their `lock` check therefore fails, and such a rebuild
+is checked with every group of `signoff run` but `lock`.
 
-Release 1.1 was signed off at both levels by `make signoff` on a clean
-checkout of 6a14d6c in 9,162 s ([r16](runs/r16_release.rst)). Sign-off's drc
-samples windows, and not every window of either level has been drawn (below).
-The figures come from the run named beside each.
-
-| power on sign-off's workload | release 1.0 (7a9cc54) | release 1.1 (6a14d6c) | release 1.2 |
-|---|---|---|---|
-| `dsb_top` `power_mw`, four slices included | 366.9 mW ([r13](runs/r13_release.rst)) | 160.78 mW ([r16](runs/r16_release.rst)) | 160.78 mW ([r17](runs/r17_cmd_full_eco.rst)) |
-| `dsb_slice` `power_mw` | 54.1 mW ([r13](runs/r13_release.rst)) | 22.44 mW ([r16](runs/r16_release.rst)) | 22.44 mW, the same slice ([r17](runs/r17_cmd_full_eco.rst)) |
-
-The targets below hold release 1.2's figures at 909 ps, from its runs.
+The targets below hold release 1.3's figures at 833 ps, with release 1.2's
+at 909 ps in brackets where they changed. Sign-off's drc samples windows, and
+not every window of either level has been drawn (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 909 ps | sign-off's setup slack: slice +24.9 ps, top +29.5 ps (release 1.1: the same); flat timing +25.1 ps | [r17](runs/r17_cmd_full_eco.rst) |
-| hold at the fast corner, 8 ps uncertainty | met | sign-off: slice +14.9 ps, top +5.4 ps (release 1.1: the same); flat timing +6.2 ps | [r17](runs/r17_cmd_full_eco.rst) |
-| slice port budgets in all four placements | met, with margin | every group met, by 17.1 ps at least late and 24.3 ps early (flat timing) | [r17](runs/r17_cmd_full_eco.rst) |
-| token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | patched bench, test=latency, [r17](runs/r17_cmd_full_eco.rst) |
-| tokens sustained | 1,990 per 1,000 cycles | 2,000 | patched bench, test=workload, [r17](runs/r17_cmd_full_eco.rst) |
-| commands sustained | 995 per 1,000 cycles | 1,000 | patched bench, test=workload, [r17](runs/r17_cmd_full_eco.rst) |
-| power on sign-off's workload | at most 257 mW at the top, four slices included (30% below release 1.0) | 160.78 mW, with each slice at 22.44 mW (release 1.1: the same; release 1.0: 366.9 mW and 54.1 mW) | [r17](runs/r17_cmd_full_eco.rst), [r14](runs/r14_power_breakdown.rst) |
-| slice utilization | 62% | 62.2% of the core at floorplan (cells, taps and macros), 70.7% routed | [r16](runs/r16_release.rst) |
-| outline (goal of the locked limits) | 2:1 rectangle, top at most 116,790 um2, slice 20,660 um2 | 483.300 x 241.650 um (116,789 um2), slice 186.624 x 110.700 um (20,659 um2) | [r17](runs/r17_cmd_full_eco.rst) |
-| channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um | [r04](runs/r04_top_place.rst) |
-| clock insertion and skew across both levels | 650 ps and 120 ps | 623.4 ps and 55.6 ps at SS (flat timing) | [r17](runs/r17_cmd_full_eco.rst) |
-| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 0.847% + slice 0.193% = 1.040% on VDD, 0.925% + 0.192% = 1.117% on VSS | [r17](runs/r17_cmd_full_eco.rst) |
-| SLVT share | at most 35% of cells | top 30.0%, slice 2.4% (`scripts/check_vt.py`) | [r17](runs/r17_cmd_full_eco.rst), slice [r16](runs/r16_release.rst) |
-| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | slice 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20; the survivor (99 here, 97 in r12) is `\|held` stuck at 1 in `dsb_issue.sv`, the issue port's order after an idle cycle, which the specification leaves free; the ECO's top with the patched RTL and bench: 30 of 30 and 19 of 20, the same survivor | [r16](runs/r16_release.rst), [r17](runs/r17_cmd_full_eco.rst), [r12](runs/r12_mutants.rst) |
-| equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (free registers); the ECO's top proved equal to the patched RTL, and not equal to release 1.1's | `make slice-equiv top-equiv eco-equiv eco-equiv-probe`, [r17](runs/r17_cmd_full_eco.rst) |
-| ECO of release 1.2 (goals of `signoff/dsb_top_eco.toml`) | no cell moved; cells added, removed and nets routed again within the ECO's own count | 0 moved, 0 added, 0 removed, 0 resized, 64 nets routed again; frozen: ports, pins, pin order, outline, clock tree, placement, base layers and M5 to M9 unchanged | [r17](runs/r17_cmd_full_eco.rst) |
-| cells per slice | about 64,000 | 63,372 synthesized at `WINDOW_DEPTH` 13 | [r16](runs/r16_release.rst) |
-| top's own cells | about 26,000 | 37,952 synthesized, the layout of release 1.1 and 1.2; 38,013 in the patched RTL's synthesis, sign-off's reference | [r16](runs/r16_release.rst), [r17](runs/r17_cmd_full_eco.rst) |
+| clock, slow corner (SS, 0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 833 ps for the 1.2 GHz grade (goal of both configurations; the limits allow 909 ps) | sign-off's setup slack: slice +3.3 ps, top +12.7 ps (+24.9, +29.5); flat timing +9.0 ps (+25.1) | [r25](runs/r25_closed_833.rst), [r26](runs/r26_release.rst) |
+| hold at the fast corner, 8 ps uncertainty | met; the top not below release 1.2's +5.4 ps | sign-off: slice +16.2 ps, top +8.9 ps (+14.9, +5.4); flat timing +8.6 ps (+6.2) | [r25](runs/r25_closed_833.rst), [r26](runs/r26_release.rst) |
+| slice port budgets in all four placements | met, with margin | every group met at SS and FF, by 33.7 ps at least late and 26.6 ps early (17.1 and 24.3); shares derived again for 833 ps | [r25](runs/r25_closed_833.rst), doc/plan.rst |
+| port delays as absolute times | 500, 360 and 450 ps | in both levels' SDCs, counted from the mean arrival; sign-off's sdc and constrained checks pass | [r26](runs/r26_release.rst) |
+| token port to issue port, no contention | at most 11 cycles | 7 cycles (`token_to_issue_cycles`) | bench, test=latency, [r26](runs/r26_release.rst) |
+| tokens sustained | 1,990 per 1,000 cycles | 2,000 | bench, test=workload, [r26](runs/r26_release.rst) |
+| commands sustained | 995 per 1,000 cycles | 1,000 | bench, test=workload, [r26](runs/r26_release.rst) |
+| power on sign-off's workload | at most 257 mW at the top, four slices included | 170.19 mW, each slice 24.02 mW (160.78 and 22.44 mW at 909 ps; about 167 mW was expected before added SLVT) | [r25](runs/r25_closed_833.rst), [r26](runs/r26_release.rst) |
+| slice utilization | 62% at floorplan within its fixed outline (61 to 63%) | 62.3% of the core at floorplan (cells, taps and macros), 71% routed (62.2%, 70.7%) | [r25](runs/r25_closed_833.rst) |
+| outline (goal of the locked limits), interface of release 1.2 | 2:1 rectangle, top at most 116,790 um2, slice 20,660 um2 | 483.300 x 241.650 um (116,789 um2), slice 186.624 x 110.700 um (20,659 um2); frozen: ports, pins, pin order, outline unchanged from release 1.2 | [r26](runs/r26_release.rst) |
+| channels between partitions | at most 12 um | 11.988 um (both), south strip 8.064 um, the frozen floorplan | [r04](runs/r04_top_place.rst), floorplan check [r26](runs/r26_release.rst) |
+| clock insertion and skew across both levels | 650 ps and 120 ps; registers on port paths within 41.7 ps of the mean | 582.1 ps and 45.4 ps at SS in flat timing (623.4 and 55.6); sign-off's clocks check passes | [r25](runs/r25_closed_833.rst), [r26](runs/r26_release.rst) |
+| static IR drop | 3% in all (2.5% top, 0.5% slice) | sign-off's ir: top 0.91% + slice 0.28% = 1.19% on VDD, 0.99% + 0.29% = 1.28% on VSS (1.040%, 1.117%) | [r25](runs/r25_closed_833.rst) |
+| SLVT share | at most 35% of cells at each level | top 34.5%, slice 7.6% (`scripts/check_vt.py`; 30.0%, 2.4%) | [r25](runs/r25_closed_833.rst) |
+| mutants caught (sign-off bars) | 26 of 30, and 14 of 20 in control | both levels pass; the top's survivor is control mutant 99 (`\|held` stuck at 1 in `dsb_issue.sv`, the issue port's order after an idle cycle, which the specification leaves free), as in r12 and r16 | [r25](runs/r25_closed_833.rst), [r12](runs/r12_mutants.rst) |
+| equivalence of the last netlist with the RTL | proved | both levels' routed netlists proved (`make slice-equiv top-equiv`) and sign-off's equiv | [r26](runs/r26_release.rst) |
+| scan shift and four-state run | pass | `make scan-sim-slice scan-sim-top xprop-slice xprop-top` | [r26](runs/r26_release.rst) |
+| cells per slice | about 64,000 | 63,429 synthesized at `WINDOW_DEPTH` 13 (63,372) | [r25](runs/r25_closed_833.rst) |
+| top's own cells | about 26,000 | 39,263 synthesized (37,952); `make top-units` gives the split, the response crossbar 15,970 (doc/design_review.rst) | [r25](runs/r25_closed_833.rst) |
 
-Release 1.1 closes the power recovery of the memories' clocks
-([r14](runs/r14_power_breakdown.rst), [r15](runs/r15_memory_clock_gating.rst),
-[r16](runs/r16_release.rst)). Open and listed as weaknesses, not as pending
-items: drc is drawn on sampled windows (245 of the top's 1,225 windows and 46 of the slice's 228 in each run, each with no marker), LVS traces
-metal without devices because the kit has no LVS deck, the macro clock pins
-moved by up to 53 ps against release 1.0 where a few ps were aimed at, the
-slices' clock trees and the window entries' write-data selection are the
-next power items and each is above 2% of the total, the
-top's hold at FF is +5.4 ps at sign-off and +6.2 ps in flat timing, and top
-control mutant 99 survives (r12 gives the reason). Of release 1.2
-([r17](runs/r17_cmd_full_eco.rst)): the bench's senders all work at the limit
-of the new rule, and one that reads only the flag of two cycles before is not
-run alone; only the reset and credits runs fill a queue to its last place;
-the protocol models run far below the real 45 places; and the ECO leaves the
-gates of the old comparator term in place where they still feed the cone.
+Open and listed as weaknesses, not as pending items: drc is drawn on sampled
+windows (245 of the top's 1,225 windows and 46 of the slice's 228 in each
+run, each with no marker); LVS traces metal without devices because the kit
+has no LVS deck; the 1.2 GHz grade's clock tree is not the 1.1 GHz grade's,
+so the mean arrival at the top's registers is 20.4 ps earlier at SS and a
+chip balanced to one grade sees the difference as skew at the die ports; the
+top's SLVT share of 34.5% stands 0.5 points under the limit, and its
+`tok_data` cones are fixed SLVT by the flow; the slice's scan input share
+keeps 3.9 ps and its issue share 8.7 ps at SS; the top's hold at FF is +8.9 ps
+at sign-off and +8.6 ps in flat timing, bound by the token data inputs'
+window between 500 ps at SS and 0 ps at FF; top control mutant 99 survives
+(r12 gives the reason). Of release 1.2 ([r17](runs/r17_cmd_full_eco.rst)):
+the bench's senders all work at the limit of the new rule, and one that reads
+only the flag of two cycles before is not run alone; only the reset and
+credits runs fill a queue to its last place; the protocol models run far
+below the real 45 places.
 
-The hand-off package of release 1.2 (`make handoff` at 44f183c,
-[doc/integration.rst](doc/integration.rst)) holds the unchanged slice and the
-ECO's top; the head's `make handoff` builds the same files from the head's
-routed levels: for each level the GDS, LEF abstract, Liberty at SS, TT and FF,
-netlist, SPEF, standalone SDCs of `func` and `shift`, pin order and scan
-order, with the slice's budgets and pin places in all four placements, the
-top's feed points, and the flat timing reports, under a manifest of checksums,
-the release and the commit. The slice's SS Liberty view carries its input budgets (doc/integration.rst, Port budgets).
+The hand-off package of release 1.3 (`make handoff` at 6b0a22c,
+[doc/integration.rst](doc/integration.rst)) holds both levels laid out at
+833 ps: for each level the GDS, LEF abstract, Liberty at SS, TT and FF,
+netlist, SPEF, standalone SDCs of `func` at 833 ps and `shift`, pin order and
+scan order, with the slice's budgets and pin places in all four placements,
+the top's feed points, and the flat timing reports, under a manifest of
+checksums, the release and the commit. The slice's SS Liberty view carries
+its input budgets (doc/integration.rst, Port budgets).
 
 ## RTL freeze
 
@@ -108,6 +107,12 @@ each register-file macro's read and write clocks by the enables that the
 macro samples, commit a63b40c an empty window entry's pending bits and
 lookup flag, and commit 484f412 the slice's command register by `cmd_valid`
 (doc/plan.rst, RTL freeze). None of them changes what is seen at the ports.
+Release 1.2's `cmd_full` change is folded into `rtl/` and `tb/` (a54b3b5).
+Release 1.3 changes one file for a reason from a timing report: commit
+eadb7de feeds the token ports' two clock gates from flops instead of from
+`tok_valid` and `rst_n` at the die pins, which reached the gates' enables
+26 to 40 ps late at 833 ps (r18, r19); the ports behave as before and the
+locked bench passes unchanged.
 The outline that goes with the frozen RTL is the one above: a die of 483.300
 x 241.650 um, the slice at its own outline, 186.624 x 110.700 um, which the
 slice's floorplan takes as given, signals up to M7 at the top and M6 in the
@@ -154,14 +159,18 @@ four-state simulation of the final netlists,
 flat timing across both levels, and the probes that show each own check
 failing on a bad input. The function checks and the depth test run beside
 the layout, and the slice's checks beside the top's layout, each lane at a
-pinned thread count. It ends with a count of passed and failed steps (39 of
-39 passed in 2,728 s on a fresh clone of fb75660 with an empty `HOME`, r17).
+pinned thread count. It ends with a count of passed and failed steps (31 of
+31 passed in 2,008 s at 833 ps on a fresh clone of 6b0a22c with an empty
+`HOME`, r26).
 
 Other targets: `make slice` and `make top-place` (layout stages, redone when
 their inputs' content changes), `make top-candidates` (the bank arrangement
 comparison), `make model` (protocol models, outside CI), `make test-depth`,
-`make slice-final-image` (the routed slice's picture). Build output goes to
-`build/`.
+`make slice-final-image` (the routed slice's picture), `make retime
+RETIME_PERIOD=PS` (routed layouts timed at another period, flat and the slice
+alone, with the failing endpoints sorted by unit), `make top-units` (the top's
+cells by unit), `make frozen-start FROZEN_SOURCE=DEF` (writes the frozen
+check's start from release 1.2's routed top). Build output goes to `build/`.
 
 `make handoff` builds the package for integration into `build/handoff/`,
 from both levels' routed databases: each level's GDS, abstract, Liberty views of the three
@@ -174,5 +183,5 @@ rebuilds both levels in a fresh clone of the commit, beside the working tree,
 runs the project's own checks on both levels (floorplan, scan shift,
 four-state simulation, flat timing, equivalence) and `signoff run` of
 `dsb_slice` and `dsb_top`, with the release bars when `tb/pending` is empty, and ends non-zero unless every
-step passed. It runs outside CI and took 4,252 s for release 1.2 (9,162 s for release
-1.1, 7,384 s for release 1.0).
+step passed. It runs outside CI and took 5,186 s for release 1.3 (4,252 s for release 1.2,
+9,162 s for release 1.1, 7,384 s for release 1.0).
