@@ -366,7 +366,7 @@ what it found. The plan's Power and Clock sections carry every fix.
      - The depth test takes the bench's folder too, and ``make
        test-depth-eco`` ran the patched copy. Release 1.3's first landing
        folded the patches into rtl/ and tb/ and retired that target:
-       ``make test-depth`` now runs the head's bench, which is release 1.2's.
+       ``make test-depth`` now runs the head's bench in ``tb/``.
      - the depth test on the ECO's copy at depths 6 and 14 (r17); ``make
        test-depth`` in ``make ci`` since a54b3b5
    * - E6

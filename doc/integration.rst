@@ -564,10 +564,10 @@ Not checked, and open
 ---------------------
 
 * The two grades share ports, pins, pin order, outline and cycles, but not
-  the clock tree: release 1.3's mean arrival at the top's registers is
-  20.4 ps earlier at SS than release 1.2's (section Clock). A chip that
-  balances its spine to one grade sees the other's difference as skew at the
-  die ports. No chip-level timing was run with either grade.
+  the clock tree: the mean arrival at the top's registers differs between
+  releases (section Clock). A chip that balances its spine to one grade sees
+  the other's difference as skew at the die ports. No chip-level timing was
+  run with either grade.
 * drc was drawn on sampled windows only, 245 of 1,225 at the top and 46 of 228
   in each of four draws at the slice, with no marker (r10).
 * lvs compares connectivity without devices, because the kit has no LVS deck

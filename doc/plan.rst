@@ -952,8 +952,8 @@ a typical view, which carries a 10% derate at every corner.
 At most 35% of the cells of each level may be SLVT, and LVT and RVT are free.
 Synthesis maps to LVT and RVT, and placement repair may swap cells to other
 threshold classes. The sign-off command does not count threshold classes, so
-``scripts/check_vt.py`` counts the share in each level's final DEF: 34.5% of
-the top's 66,736 cells and 7.6% of the slice's 83,911 (r25).
+``scripts/check_vt.py`` counts the share in each level's final DEF: 33.8% of
+the top's 66,419 cells and 6.4% of the slice's 85,578 (r27).
 
 Threshold voltages
 ------------------
@@ -1019,53 +1019,10 @@ original plan were not enough (see the models note).
 Targets and status
 ------------------
 
-Release 1.3's figures at 833 ps, with release 1.2's at 909 ps in brackets
-where they changed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - target
-     - specification
-     - status
-   * - clock in ``func``
-     - 833 ps at SS with 5% OCV, hold at FF (1.2 GHz grade); at most 909 ps
-     - sign-off: slice +3.3 ps setup at SS and +16.2 ps hold, top
-       +12.7 ps and +8.9 ps (r25; release 1.2 at 909 ps: +24.9/+14.9 and
-       +29.5/+5.4, r17); flat timing +9.0 ps and +8.6 ps (r25)
-   * - token rate (``tokens_per_kcycle``)
-     - at least 1,990
-     - 2,000 in the bench's workload run (r25)
-   * - command rate (``commands_per_kcycle``)
-     - at least 995
-     - 1,000 in the bench's workload run (r25)
-   * - token to issue (``token_to_issue_cycles``)
-     - at most 11
-     - 7 in the bench's latency run (r25)
-   * - clock insertion and skew
-     - at most 650 ps and 120 ps
-     - 582.1 ps and 45.4 ps at SS in flat timing (r25; 623.4 and 55.6, r17)
-   * - static drop
-     - 3% per rail, 2.5% top and 0.5% slice
-     - sign-off's ir: top 0.91% + slice 0.28% on ``VDD``, 0.99% + 0.29% on
-       ``VSS`` (r25; 0.847% + 0.193% and 0.925% + 0.192%, r17)
-   * - SLVT share
-     - at most 35% of cells
-     - top 34.5%, slice 7.6% (r25; 30.0% and 2.4%)
-   * - slice utilization
-     - 62%
-     - 62.3% of the core at the floorplan, 71% routed (r25)
-   * - outline
-     - 2:1, channels at most 12 um
-     - 483.300 x 241.650 um, channels 11.988 um, south strip 8.064 um,
-       release 1.2's (frozen check, r25)
-   * - power on sign-off's workload
-     - at most 257 mW at the top
-     - 170.19 mW, each slice 24.02 mW (r25; 160.78 and 22.44 mW at 909 ps)
-
-The bench figures come from sign-off's bench check of both levels on the
-head's RTL and bench, which are release 1.2's.
+The README's table of targets gives each target, its specification and
+release 1.4's figures at 833 ps, with the run that made each (r27, r28). The
+bench figures come from sign-off's bench check of both levels on the head's
+RTL and bench, which are release 1.4's.
 
 RTL freeze
 ----------
@@ -1227,13 +1184,13 @@ credits from 400 to 450 ps (r23, r24).
 
 The tables give the top's side of the worst path of each group in the four
 placements, and the margin to the share, from flat timing of both routed
-levels (``make flat-timing flat-check`` on r25's layouts). Every group also
+levels (``make flat-timing flat-check`` on r27's layouts). Every group also
 meets its share at the corners not shown (SS early, TT), and the slice meets
 every share in its own sign-off timing. The responses' hold requirement of
-40 ps at FF is met with 26.6 ps or more to spare (below), so ``rclk`` needs no
+40 ps at FF is met with 10.7 ps or more to spare (below), so ``rclk`` needs no
 move for hold either.
 
-.. list-table:: Slice budgets in func at 833 ps (r25), late, top's side at SS (ps)
+.. list-table:: Slice budgets in func at 833 ps (r27), late, top's side at SS (ps)
    :header-rows: 1
    :widths: 30 10 10 10 10 10 10
 
@@ -1246,69 +1203,69 @@ move for hold either.
      - margin
    * - ``lane_valid``, ``lane_token``
      - 500 ps
-     - 279.9
-     - 325.6
-     - 391.7
-     - 402.4
-     - +97.6
+     - 342.8
+     - 355.4
+     - 354.7
+     - 384.3
+     - +115.7
    * - ``cmd_valid``, ``cmd_data``
      - 530 ps
-     - 348.7
-     - 437.9
-     - 356.0
-     - 432.0
-     - +92.1
+     - 346.9
+     - 448.3
+     - 343.3
+     - 430.0
+     - +81.7
    * - ``crd_return``
      - 450 ps
-     - 213.4
-     - 327.9
-     - 170.2
-     - 216.1
-     - +122.1
+     - 158.9
+     - 392.7
+     - 194.0
+     - 272.0
+     - +57.3
    * - ``look_req_valid``, ``look_req_tile``, ``look_req_used``
      - 460 ps
-     - 290.5
-     - 333.5
-     - 423.7
-     - 426.3
-     - +33.7
+     - 338.5
+     - 386.0
+     - 395.5
+     - 366.5
+     - +64.5
    * - ``look_req_ready``
      - 400 ps
-     - 236.2
-     - 228.1
-     - 266.5
-     - 237.5
-     - +133.5
+     - 176.4
+     - 140.3
+     - 189.5
+     - 183.4
+     - +210.5
    * - ``look_rsp_valid``, ``look_rsp_flags``
      - 640 ps
-     - 585.8
-     - 589.8
-     - 582.9
-     - 584.6
-     - +50.2
+     - 608.2
+     - 611.6
+     - 590.7
+     - 594.2
+     - +28.4
    * - ``rst_n``
      - 420 ps
-     - 302.1
-     - 298.5
-     - 276.7
-     - 292.7
-     - +117.9
+     - 231.9
+     - 239.1
+     - 240.6
+     - 227.3
+     - +179.4
    * - ``iss_valid``, ``iss_data``, with 30 fF
      - 620 ps
-     - 543.4
-     - 549.8
-     - 571.5
-     - 582.3
-     - +37.7
+     - 557.2
+     - 561.2
+     - 594.7
+     - 597.2
+     - +22.8
    * - ``scan_in``, ``scan_out``
      - 575 ps
-     - 519.5
-     - 434.1
-     - 453.3
-     - 452.0
-     - +55.5
+     - 526.4
+     - 481.3
+     - 493.3
+     - 470.2
+     - +48.6
 
-.. list-table:: Slice budgets in func at 833 ps (r25), early, top's side at FF (ps)
+.. list-table:: Slice budgets in func at 833 ps (r27), early, top's side at FF (ps)
    :header-rows: 1
    :widths: 30 10 10 10 10 10 10
 
@@ -1321,64 +1278,64 @@ move for hold either.
      - margin
    * - ``lane_valid``, ``lane_token``
      - 0 ps
-     - 71.7
-     - 80.7
-     - 139.1
-     - 151.9
-     - +71.7
+     - 53.8
+     - 52.9
+     - 100.1
+     - 90.4
+     - +52.9
    * - ``cmd_valid``, ``cmd_data``
      - 0 ps
-     - 114.0
-     - 166.7
-     - 93.7
-     - 160.2
-     - +93.7
+     - 75.2
+     - 118.3
+     - 96.4
+     - 136.5
+     - +75.2
    * - ``crd_return``
      - -30 ps
-     - 45.4
+     - 32.8
+     - 158.8
+     - 29.7
      - 92.0
-     - 16.8
-     - 83.9
-     - +46.8
+     - +59.7
    * - ``look_req_valid``, ``look_req_tile``, ``look_req_used``
      - -50 ps
-     - 16.1
-     - -3.1
-     - 10.5
-     - 8.8
-     - +46.9
+     - 37.8
+     - 48.0
+     - 7.3
+     - 10.4
+     - +57.3
    * - ``look_req_ready``
      - 0 ps
-     - 79.6
-     - 80.2
-     - 60.1
-     - 65.1
-     - +60.1
+     - 60.2
+     - 31.8
+     - 65.3
+     - 58.5
+     - +31.8
    * - ``look_rsp_valid``, ``look_rsp_flags``
      - 40 ps
-     - 82.4
-     - 77.9
-     - 67.5
-     - 66.6
-     - +26.6
+     - 75.0
+     - 50.7
+     - 72.9
+     - 76.5
+     - +10.7
    * - ``rst_n``
      - 50 ps
-     - 141.7
-     - 137.6
-     - 131.1
-     - 135.2
-     - +81.1
+     - 108.1
+     - 96.0
+     - 126.9
+     - 119.9
+     - +46.0
    * - ``iss_valid``, ``iss_data``, with 30 fF
      - 0 ps
-     - 41.9
-     - 45.0
-     - 50.4
-     - 52.1
-     - +41.9
+     - 59.7
+     - 81.2
+     - 51.2
+     - 49.9
+     - +49.9
    * - ``scan_in``, ``scan_out``
      - 0 ps
-     - 62.6
-     - 27.8
-     - 45.8
-     - 44.2
-     - +27.8
+     - 56.9
+     - 28.6
+     - 42.7
+     - 40.6
+     - +28.6
